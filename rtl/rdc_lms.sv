@@ -1,0 +1,186 @@
+// ============================================================================
+// rdc_lms.sv    Decision-directed LMS coefficient update
+// ============================================================================
+
+module rdc_lms #(
+    parameter int NUM_TAPS       = 9,
+    parameter int OUTPUT_LATENCY = 7
+) (
+    input  logic                         clk,
+    input  logic                         rst_n,
+    input  logic                         scan_en,
+    input  logic signed [7:0]            sample0,
+    input  logic signed [7:0]            sample1,
+    input  logic signed [9:0]            filtered0,
+    input  logic signed [9:0]            filtered1,
+    input  logic                         lms_en,
+    input  logic        [1:0]            lms_mu,
+    input  logic                         early_valid,
+    input  logic        [3:0]            early_level0,
+    input  logic        [3:0]            early_level1,
+    input  logic                         coef_wr_en,
+    input  logic        [3:0]            coef_wr_index,
+    input  logic        [11:0]           coef_wr_data,
+    input  logic        [3:0]            coef_rd_index,
+    output logic        [11:0]           coef_rd_data,
+    output logic        [NUM_TAPS-1:0][11:0] coefficients
+);
+
+    localparam int MAIN_TAP     = (NUM_TAPS - 1) / 2;
+    localparam int OLDEST_PAIR  = (MAIN_TAP - NUM_TAPS + 1) >>> 1;
+    localparam int SAMPLE_DEPTH = OUTPUT_LATENCY + 2 - OLDEST_PAIR;
+    localparam int OUTPUT_DELAY = 4;
+
+    // ------------------------------------------------------------------------
+    // Truncated sample line
+    // ------------------------------------------------------------------------
+
+    // Entry d holds the pair that left the limit equalizer d+1 cycles ago.
+    // Sample 2k+offset of the pair k in the selection stage is in entry
+    // OUTPUT_LATENCY+1-floor(offset/2).
+    logic signed [3:0] truncated0 [SAMPLE_DEPTH];
+    logic signed [3:0] truncated1 [SAMPLE_DEPTH];
+
+    always_ff @(posedge clk) begin
+        truncated0[0] <= sample0[7:4];
+        truncated1[0] <= sample1[7:4];
+        for (int d = 1; d < SAMPLE_DEPTH; d++) begin
+            truncated0[d] <= truncated0[d - 1];
+            truncated1[d] <= truncated1[d - 1];
+        end
+    end
+
+    function automatic logic signed [3:0] window_sample(input int offset);
+        int pair;
+        pair = offset >>> 1;
+        if (offset % 2 == 0) begin
+            return truncated0[OUTPUT_LATENCY + 1 - pair];
+        end
+        return truncated1[OUTPUT_LATENCY + 1 - pair];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Error candidates
+    // ------------------------------------------------------------------------
+
+    logic signed [9:0] delayed0 [OUTPUT_DELAY];
+    logic signed [9:0] delayed1 [OUTPUT_DELAY];
+
+    always_ff @(posedge clk) begin
+        delayed0[0] <= filtered0;
+        delayed1[0] <= filtered1;
+        for (int d = 1; d < OUTPUT_DELAY; d++) begin
+            delayed0[d] <= delayed0[d - 1];
+            delayed1[d] <= delayed1[d - 1];
+        end
+    end
+
+    // One truncated error for each of the nine ideal levels 8*t = 16*q - 64,
+    // so the early decision only selects in the next stage.
+    function automatic logic signed [8:0] truncated_error(input logic signed [9:0] filtered, input int level, input logic [1:0] mu);
+        logic signed [10:0] error;
+        logic signed [10:0] shifted;
+        error   = 11'(filtered) - 11'(16 * level - 64);
+        shifted = error >>> (2 + mu);
+        return shifted[8:0];
+    endfunction
+
+    logic signed [8:0] errors0 [9];
+    logic signed [8:0] errors1 [9];
+
+    always_ff @(posedge clk) begin
+        for (int level = 0; level < 9; level++) begin
+            errors0[level] <= truncated_error(delayed0[OUTPUT_DELAY - 1], level, lms_mu);
+            errors1[level] <= truncated_error(delayed1[OUTPUT_DELAY - 1], level, lms_mu);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Error selection and error-sample products
+    // ------------------------------------------------------------------------
+
+    // A level outside 0..8 never comes from the detector and selects no error.
+    logic signed [8:0] selected0;
+    logic signed [8:0] selected1;
+
+    assign selected0 = (early_level0 < 4'd9) ? errors0[early_level0] : 9'sd0;
+    assign selected1 = (early_level1 < 4'd9) ? errors1[early_level1] : 9'sd0;
+
+    logic signed [11:0] gradient0 [NUM_TAPS];
+    logic signed [11:0] gradient1 [NUM_TAPS];
+    logic               update_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+        end else begin
+            update_valid <= early_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int tap = 0; tap < NUM_TAPS; tap++) begin
+            gradient0[tap] <= 12'(selected0) * 12'(window_sample(MAIN_TAP - tap));
+            gradient1[tap] <= 12'(selected1) * 12'(window_sample(MAIN_TAP + 1 - tap));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Coefficient registers
+    // ------------------------------------------------------------------------
+
+    function automatic logic [11:0] adapted(input logic [11:0] coefficient, input logic signed [11:0] term0, input logic signed [11:0] term1);
+        logic signed [13:0] total;
+        logic        [11:0] result;
+        total  = 14'($signed(coefficient)) - 14'(term0) - 14'(term1);
+        result = total[11:0];
+        if (total > 14'sd2047) begin
+            result = 12'h7ff;
+        end
+        if (total < -14'sd2048) begin
+            result = 12'h800;
+        end
+        return result;
+    endfunction
+
+    logic adapt;
+
+    assign adapt = update_valid & lms_en;
+
+    generate
+        for (genvar tap = 0; tap < NUM_TAPS; tap++) begin : g_tap
+            logic        host_write;
+            logic        gated_clk;
+            logic [11:0] value;
+
+            assign host_write = coef_wr_en & (coef_wr_index == 4'(tap));
+
+            rdc_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (host_write | adapt),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            // The host value wins over an adaptation step in the same cycle
+            always_ff @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    value <= (tap == MAIN_TAP) ? 12'd256 : 12'd0;
+                end else if (host_write) begin
+                    value <= coef_wr_data;
+                end else begin
+                    value <= adapted(value, gradient0[tap], gradient1[tap]);
+                end
+            end
+
+            assign coefficients[tap] = value;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Host read
+    // ------------------------------------------------------------------------
+
+    assign coef_rd_data = (coef_rd_index < 4'(NUM_TAPS)) ? coefficients[coef_rd_index] : 12'd0;
+
+endmodule
