@@ -78,12 +78,35 @@ After a ch reset, word 0 holds the decisions of the first 16 samples that the
 detector marks valid. Words then follow without gaps, so the word boundary
 stays fixed until the next ch reset. A sys reset alone does not move it.
 
+The ch_clk edges after a ch reset are counted from C1, the first rising edge
+of ch_clk at which ch_rst_n is high. The ch internal reset is released at C5
+(section 7.2), and the ADC input register takes the pairs of every edge from C6
+on. Pair 0, the first pair that the detector marks valid, is the one
+registered at edge C6 + P, where P = (NUM_TAPS - M + 1) / 2 and M is the main
+tap. The FIR and limit-equalizer windows of the first pairs reach back to the
+pairs registered from C6 on, so those pairs enter the result as the ADC
+delivers them. No pair registered before C6 is used. The figures are listed in
+the following table.
+
+========  ====  ====================  ==================================
+NUM_TAPS  P     Pair 0 registered at  D_final (ch_clk cycles)
+========  ====  ====================  ==================================
+7         2     C8                    270
+9         3     C9                    270
+11        3     C9                    271
+13        4     C10                   271
+========  ====  ====================  ==================================
+
+With the CTRL reset value, adaptation, training and the slicer run from pair 0
+on. The held-set transfer that follows a ch reset carries the held values, so
+it changes nothing at the ch side when the host has written none of them.
+
 3.2 Latency
 -----------
 
-The final decision of a sample reaches the word packer D_final ch_clk cycles
-after its sample pair is at the ADC port, where it is registered at the first
-rising edge. The word is written into the FIFO at the ch_clk edge after its
+The final decisions of pair k, whose pair is registered in the ADC input
+register at edge k + 1, reach the word packer at edge k + D_final. The word is
+written into the FIFO at the ch_clk edge after its
 16th bit is packed. It is then seen by the read side through the write-pointer
 synchronizer and can be placed on det_data at the third or fourth rising edge
 of sys_clk after the write, if the output register is free and no response is
@@ -93,7 +116,7 @@ following table.
 ================================  ===========================================
 Figure                            Value
 ================================  ===========================================
-D_final                           **to be filled: detector's published value**
+D_final                           270 ch_clk cycles, 271 at NUM_TAPS = 11, 13
 Packer to FIFO write              1 ch_clk edge after the 16th bit
 FIFO write to det_valid high      3 to 4 sys_clk edges (no back-pressure)
 ================================  ===========================================
@@ -124,8 +147,9 @@ the output register (det_valid, det_data, det_resp) at every edge at which the
 register is empty or its word is taken, by the following rules, in order of
 priority.
 
-#. When word 0 of a response has been loaded, word 1 of that response is loaded
-   next. No detected word is placed between the two words of a response.
+#. When word 0 of a response is taken, word 1 of that response is loaded at
+   the same edge, so the two words of a response are always consecutive
+   transfers on the det port, with det_valid high between them.
 #. A response that is waiting in the response register is loaded before any
    detected word.
 #. Otherwise the oldest word in the FIFO is loaded.
@@ -242,7 +266,7 @@ Address    Name            Access  Domain  Reset                    Fields
 =========  ==============  ======  ======  =======================  =====================================
 0x00       ID              RO      sys     0xC119 at NUM_TAPS = 9   [15:8] 0xC1, [7:4] revision 1,
                                                                     [3:0] NUM_TAPS
-0x01       CTRL            RW      held    0x0000                   [0] lms_en, [1] train_en,
+0x01       CTRL            RW      held    0x0007                   [0] lms_en, [1] train_en,
                                                                     [2] slicer_en
 0x02       CLIP            RW      held    0x0018 (24)              [6:0] clip level L, unsigned
 0x03       STEP            RW      held    0x0011                   [1:0] lms_mu (MU),
