@@ -1,0 +1,158 @@
+# ==============================================================================
+# Makefile    clarence_rdc build, from RTL to hand-off views
+# ==============================================================================
+# A stage runs again when the content of its inputs changes: each stage keeps
+# a hash of its inputs, rewritten only when it differs.
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+RDC_ROOT     := $(CURDIR)
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+NUM_TAPS     ?= 9
+FLOW_THREADS ?= 6
+
+BUILD    := build/flow
+STAMPS   := $(BUILD)/stamps
+KIT      := $(BUILD)/kit
+SYNTH_DIR = $(BUILD)/synth
+WORK     := $(BUILD)/orfs
+RESULTS  := $(WORK)/results/sky130hd/clarence_rdc/base
+LOGS     := $(WORK)/logs/sky130hd/clarence_rdc/base
+REPORTS  := $(WORK)/reports/sky130hd/clarence_rdc/base
+
+KIT_REF      = $(PDK_ROOT)/sky130A/libs.ref
+CELL_LIB_SS  = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAME    = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_SDC     = constraints/clarence_rdc_flow.sdc
+SDC_FILES    = $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl field.tcl pins.tcl scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl)
+
+# Sources in design.json's order, else the package ahead of the modules.
+RTL ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+        else ls rtl/rdc_pkg.sv 2>/dev/null; ls rtl/*.sv 2>/dev/null | grep -v rdc_pkg.sv; fi)
+
+# Synthesis takes the flow's list of cells it must not use.
+SYNTH_DONT_USE = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile $(ORFS_VARS) print-DONT_USE_CELLS 2>/dev/null | head -1 | sed 's/^DONT_USE_CELLS: //')
+
+include tools/flow.mk
+
+ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
+            RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
+ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+
+.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan picture sweep sweep-one clean FORCE
+all: gds
+
+# ------------------------------------------------------------------------------
+# Input hashes
+# ------------------------------------------------------------------------------
+# stamp NAME, FILES, WORDS: the hash of the files' content and the words.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ cat $(2) /dev/null; echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk,$(NUM_TAPS) $(RTL)))
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk,))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk,))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk,))
+$(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk,))
+
+# ------------------------------------------------------------------------------
+# Kit views for the run
+# ------------------------------------------------------------------------------
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which stops timing
+# repair. The flow reads a copy without that limit, and the constraints set
+# the limit for those pins instead.
+$(SRAM_LIB): $(KIT_REF)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	grep -v 'max_transition *: *0.04 *;' $< > $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+synth: $(RESULTS)/1_synth.odb
+$(SYNTH_DIR)/clarence_rdc.v: $(STAMPS)/synth.sha $(SRAM_LIB)
+	@test -n "$(RTL)" || { echo "no RTL sources"; exit 1; }
+	$(call run_synthesis,$(SYNTH_DIR))
+
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/clarence_rdc.v
+	mkdir -p $(RESULTS)
+	cp $< $(RESULTS)/1_2_yosys.v
+	echo "source $(RDC_ROOT)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.def
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# Sign-off and the open tools read the layout as DEF.
+$(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb
+	DB=$< OUT=$(RESULTS)/$* $(PNR) flow/write_views.tcl > $(LOGS)/write_$*.log 2>&1 \
+	    || { tail $(LOGS)/write_$*.log; exit 1; }
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+VIEWS := $(BUILD)/views
+views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    DB=$(RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) $(PNR) flow/abstract.tcl \
+	        > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+equiv: $(RESULTS)/3_place.v
+	$(call run_equivalence,$(BUILD)/equiv,$(RESULTS)/3_place_functional.v)
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/clarence_rdc.toml --early $(RESULTS)/3_place.def
+
+check-floorplan: $(RESULTS)/3_place.odb
+	DB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl
+
+picture: $(RESULTS)/3_place.def
+	DEF=$(RESULTS)/3_place.def PNG=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Cell counts at each planned tap count, from synthesis alone.
+sweep: $(SRAM_LIB)
+	for taps in 7 9 11 13; do \
+	    $(MAKE) --no-print-directory NUM_TAPS=$$taps sweep-one || exit 1; \
+	done
+sweep-one:
+	$(call run_synthesis,$(BUILD)/sweep/taps_$(NUM_TAPS))
+
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/clarence_rdc.toml
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)
