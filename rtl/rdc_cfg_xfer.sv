@@ -132,9 +132,11 @@ module rdc_cfg_xfer (
     logic       copy_clk;
     logic [1:0] copy_kind;
 
+    // Open during reset as well, for a simulator that starts with ch_rst_n
+    // low and sees no falling edge
     rdc_clock_gate u_copy_gate (
         .clk         (ch_clk),
-        .enable      (take),
+        .enable      (take | ~ch_rst_n),
         .test_enable (scan_en),
         .gated_clk   (copy_clk)
     );

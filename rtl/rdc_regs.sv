@@ -48,23 +48,27 @@ module rdc_regs #(
     logic clip_clk;
     logic step_clk;
 
+    // The gates also open during reset, so the reset value is loaded at a
+    // clock edge even where a simulator starts with rst_n low and sees no
+    // falling edge.
+
     rdc_clock_gate u_ctrl_gate (
         .clk         (clk),
-        .enable      (write_ctrl),
+        .enable      (write_ctrl | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (ctrl_clk)
     );
 
     rdc_clock_gate u_clip_gate (
         .clk         (clk),
-        .enable      (write_clip),
+        .enable      (write_clip | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (clip_clk)
     );
 
     rdc_clock_gate u_step_gate (
         .clk         (clk),
-        .enable      (write_step),
+        .enable      (write_step | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (step_clk)
     );
