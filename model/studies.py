@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# =============================================================================
+# studies.py    Early-decision and LMS convergence studies
+# =============================================================================
+
+import argparse
+import sys
+
+import numpy as np
+
+import channel
+import rdc_model as model
+
+WARMUP_PAIRS = 4000
+
+
+def channel_run(seed, pairs, snr_db, amplitude=72.0):
+    rng = np.random.default_rng(seed)
+    bits = [int(b) for b in channel.rll_bits(2 * pairs, rng)]
+    link = channel.Channel(snr_db=snr_db, amplitude=amplitude)
+    samples = [int(v) for v in channel.read_signal(np.array(bits), link, rng)]
+    return samples, bits
+
+
+def window_level(bits, n):
+    window = 0
+    for b in bits[n - 2:n + 3]:
+        window = (window << 1) | b
+    return model.level_index(window)
+
+
+def early_levels(datapath, k, depth):
+    state = datapath.best[k + depth]
+    for step in range(k + depth, k, -1):
+        state = datapath.previous_state(state, step)
+    older = model.STATES[datapath.previous_state(state, k)]
+    six = (older << 2) | (model.STATES[state] & 3)
+    return model.level_index(six >> 1), model.level_index(six & 31)
+
+
+# =============================================================================
+# Early decision depth
+# =============================================================================
+
+def study_early(arguments):
+    print("Early-decision level errors after %d warm-up pairs, %d seeds of %d pairs"
+          % (WARMUP_PAIRS, len(arguments.seeds), arguments.pairs))
+    print("%-8s %-6s %-12s %-12s %-10s" % ("SNR dB", "depth", "lane 0", "lane 1", "bit errors"))
+    for snr_db in arguments.snr:
+        for used_depth in (1, 0):
+            wrong = {0: [0, 0], 1: [0, 0]}
+            checked = 0
+            bit_errors = 0
+            for seed in arguments.seeds:
+                samples, bits = channel_run(seed, arguments.pairs, snr_db)
+                settings = model.Settings(early_depth=used_depth)
+                datapath = model.Datapath(samples, settings)
+                result = datapath.run()
+                last = max(datapath.best) - 1
+                for k in range(WARMUP_PAIRS, last):
+                    checked += 1
+                    for depth in (0, 1):
+                        levels = early_levels(datapath, k, depth)
+                        for lane in range(2):
+                            wrong[depth][lane] += levels[lane] != window_level(bits, 2 * k + lane)
+                bit_errors += sum(1 for n, b in result.final_bits.items()
+                                  if n >= 2 * WARMUP_PAIRS and b != bits[n])
+            for depth in (0, 1):
+                note = "" if depth == used_depth else " (observed, LMS uses depth %d)" % used_depth
+                rates = ["%.2e" % (wrong[depth][lane] / checked) for lane in range(2)]
+                errors = "%d" % bit_errors if depth == used_depth else ""
+                print("%-8.1f %-6d %-12s %-12s %-10s%s" % (snr_db, depth, rates[0], rates[1],
+                                                         errors, note))
+    return 0
+
+
+# =============================================================================
+# LMS sign and step size from a mis-set main tap
+# =============================================================================
+
+def rms_error(result, bits, first, last):
+    total = 0
+    count = 0
+    for n in range(2 * first, 2 * last):
+        if result.y[n] is None:
+            continue
+        total += (result.y[n] - 16 * window_level(bits, n) + 64) ** 2
+        count += 1
+    return (total / count) ** 0.5
+
+
+def study_lms(arguments):
+    pairs = arguments.pairs
+    samples, bits = channel_run(arguments.seeds[0], pairs, arguments.snr[0])
+    checkpoints = [250, 500, 1000, 2000, 4000, pairs - 10]
+    print("Main tap c4 and rms FIR-output error (counts) from c4 = 333, SNR %.1f dB, seed %d"
+          % (arguments.snr[0], arguments.seeds[0]))
+    print("%-22s %s" % ("update", " ".join("%9s" % ("pair %d" % p) for p in checkpoints)))
+    for name, lms_sign, mu in (("c - e*x, MU 1", -1, 1), ("c + e*x, MU 1", 1, 1),
+                               ("c - e*x, MU 0", -1, 0), ("c - e*x, MU 2", -1, 2),
+                               ("c - e*x, MU 3", -1, 3)):
+        settings = model.Settings(lms_sign=lms_sign, lms_mu=mu)
+        coefficients = settings.reset_coefficients()
+        coefficients[settings.main_tap] = 333
+        settings.coefficients = coefficients
+        result = model.run(samples, settings)
+        history = result.coefficient_history
+        taps = " ".join("%9d" % history[p][settings.main_tap] for p in checkpoints)
+        errors = " ".join("%9.1f" % rms_error(result, bits, max(p - 250, 3), p) for p in checkpoints)
+        wrong = sum(1 for n, b in result.final_bits.items() if n >= pairs and b != bits[n])
+        print("%-22s %s" % (name, taps))
+        print("%-22s %s   bit errors in the second half: %d" % ("", errors, wrong))
+
+    print()
+    print("Capture from c4 = 333 at SNR %.1f dB over seeds %d..%d (pairs %d)"
+          % (arguments.snr[0], arguments.capture_seeds[0], arguments.capture_seeds[-1],
+             arguments.capture_pairs))
+    print("%-10s %-10s %s" % ("plateau", "locked", "bit errors per seed"))
+    for amplitude in (64.0, 72.0, 80.0):
+        counts = []
+        for seed in arguments.capture_seeds:
+            samples, bits = channel_run(seed, arguments.capture_pairs, arguments.snr[0], amplitude)
+            settings = model.Settings()
+            coefficients = settings.reset_coefficients()
+            coefficients[settings.main_tap] = 333
+            settings.coefficients = coefficients
+            result = model.run(samples, settings)
+            counts.append(sum(1 for n, b in result.final_bits.items() if b != bits[n]))
+        locked = sum(1 for c in counts if c < 100)
+        print("%-10d %-10s %s" % (amplitude, "%d of %d" % (locked, len(counts)), counts))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Model studies of the adaptive loop.")
+    parser.add_argument("study", choices=["early", "lms"])
+    parser.add_argument("--snr", type=float, nargs="+", default=[22.0])
+    parser.add_argument("--seeds", type=int, nargs="+", default=[201, 202, 203])
+    parser.add_argument("--pairs", type=int, default=20000)
+    parser.add_argument("--capture-seeds", type=int, nargs="+", default=list(range(301, 313)))
+    parser.add_argument("--capture-pairs", type=int, default=3000)
+    arguments = parser.parse_args()
+    if arguments.study == "early":
+        return study_early(arguments)
+    return study_lms(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
