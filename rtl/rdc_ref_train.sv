@@ -89,7 +89,7 @@ module rdc_ref_train
     // Samples and windows of the pair under training
     // ------------------------------------------------------------------------
 
-    logic [1:0]                     read_bank_delay;
+    logic [2:0]                     read_bank_delay;
     logic signed [SAMPLE_WIDTH-1:0] train_sample0;
     logic signed [SAMPLE_WIDTH-1:0] train_sample1;
     logic [MEMORY_DATA_WIDTH-1:0]   history_word;
@@ -99,10 +99,10 @@ module rdc_ref_train
     logic                           older_valid;
 
     always_ff @(posedge clk) begin
-        read_bank_delay <= {read_bank_delay[0], read_slot[RING_WIDTH-1]};
+        read_bank_delay <= {read_bank_delay[1:0], read_slot[RING_WIDTH-1]};
     end
 
-    assign history_word = history_rd_data[read_bank_delay[1]];
+    assign history_word = history_rd_data[read_bank_delay[2]];
 
     always_ff @(posedge clk) begin
         train_sample0 <= history_word[SAMPLE_WIDTH-1:0];

@@ -69,6 +69,7 @@ module rdc_traceback
     logic [1:0]                trace_bank;
     logic [1:0]                decode_bank;
     logic [POSITION_WIDTH-1:0] position;
+    logic [POSITION_WIDTH-1:0] read_address;
     logic                      trace_ready;
     logic                      decode_ready;
     logic                      output_ready;
@@ -92,6 +93,7 @@ module rdc_traceback
     assign trace_bank   = write_bank - 2'd1;
     assign decode_bank  = write_bank + 2'd1;
     assign position     = slot[POSITION_WIDTH-1:0];
+    assign read_address = ~position;
     assign trace_ready  = decision_valid && block_count >= 3'd1;
     assign decode_ready = decision_valid && block_count >= 3'd3;
     assign output_ready = decision_valid && block_count == 3'd4;
@@ -118,7 +120,7 @@ module rdc_traceback
                 survivor_wr_addr[bank] <= MEMORY_ADDR_WIDTH'(position);
                 survivor_wr_data[bank] <= MEMORY_DATA_WIDTH'(decision);
             end
-            survivor_rd_addr[bank] <= MEMORY_ADDR_WIDTH'(~position);
+            survivor_rd_addr[bank] <= MEMORY_ADDR_WIDTH'(read_address);
         end
     end
 
