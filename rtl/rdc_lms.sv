@@ -41,9 +41,17 @@ module rdc_lms #(
     logic signed [3:0] truncated0 [SAMPLE_DEPTH];
     logic signed [3:0] truncated1 [SAMPLE_DEPTH];
 
+    // Both truncations round toward zero. A floor would turn every small
+    // negative value into -1 and bias all taps negative.
+    function automatic logic signed [3:0] truncated_sample(input logic signed [7:0] sample);
+        logic signed [7:0] biased;
+        biased = sample + (sample[7] ? 8'sd15 : 8'sd0);
+        return biased[7:4];
+    endfunction
+
     always_ff @(posedge clk) begin
-        truncated0[0] <= sample0[7:4];
-        truncated1[0] <= sample1[7:4];
+        truncated0[0] <= truncated_sample(sample0);
+        truncated1[0] <= truncated_sample(sample1);
         for (int d = 1; d < SAMPLE_DEPTH; d++) begin
             truncated0[d] <= truncated0[d - 1];
             truncated1[d] <= truncated1[d - 1];
@@ -77,16 +85,18 @@ module rdc_lms #(
 
     // One truncated error for each of the nine ideal levels 8*t = 16*q - 64,
     // so the early decision only selects in the next stage.
-    function automatic logic signed [8:0] truncated_error(input logic signed [9:0] filtered, input int level, input logic [1:0] mu);
+    function automatic logic signed [7:0] truncated_error(input logic signed [9:0] filtered, input int level, input logic [1:0] mu);
         logic signed [10:0] error;
+        logic signed [10:0] biased;
         logic signed [10:0] shifted;
         error   = 11'(filtered) - 11'(16 * level - 64);
-        shifted = error >>> (2 + mu);
-        return shifted[8:0];
+        biased  = error + (error[10] ? 11'((8 << mu) - 1) : 11'sd0);
+        shifted = biased >>> (3 + mu);
+        return shifted[7:0];
     endfunction
 
-    logic signed [8:0] errors0 [9];
-    logic signed [8:0] errors1 [9];
+    logic signed [7:0] errors0 [9];
+    logic signed [7:0] errors1 [9];
 
     always_ff @(posedge clk) begin
         for (int level = 0; level < 9; level++) begin
@@ -100,14 +110,14 @@ module rdc_lms #(
     // ------------------------------------------------------------------------
 
     // A level outside 0..8 never comes from the detector and selects no error.
-    logic signed [8:0] selected0;
-    logic signed [8:0] selected1;
+    logic signed [7:0] selected0;
+    logic signed [7:0] selected1;
 
-    assign selected0 = (early_level0 < 4'd9) ? errors0[early_level0] : 9'sd0;
-    assign selected1 = (early_level1 < 4'd9) ? errors1[early_level1] : 9'sd0;
+    assign selected0 = (early_level0 < 4'd9) ? errors0[early_level0] : 8'sd0;
+    assign selected1 = (early_level1 < 4'd9) ? errors1[early_level1] : 8'sd0;
 
-    logic signed [11:0] gradient0 [NUM_TAPS];
-    logic signed [11:0] gradient1 [NUM_TAPS];
+    logic signed [10:0] gradient0 [NUM_TAPS];
+    logic signed [10:0] gradient1 [NUM_TAPS];
     logic               update_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -120,8 +130,8 @@ module rdc_lms #(
 
     always_ff @(posedge clk) begin
         for (int tap = 0; tap < NUM_TAPS; tap++) begin
-            gradient0[tap] <= 12'(selected0) * 12'(window_sample(MAIN_TAP - tap));
-            gradient1[tap] <= 12'(selected1) * 12'(window_sample(MAIN_TAP + 1 - tap));
+            gradient0[tap] <= 11'(selected0) * 11'(window_sample(MAIN_TAP - tap));
+            gradient1[tap] <= 11'(selected1) * 11'(window_sample(MAIN_TAP + 1 - tap));
         end
     end
 
@@ -129,7 +139,7 @@ module rdc_lms #(
     // Coefficient registers
     // ------------------------------------------------------------------------
 
-    function automatic logic [11:0] adapted(input logic [11:0] coefficient, input logic signed [11:0] term0, input logic signed [11:0] term1);
+    function automatic logic [11:0] adapted(input logic [11:0] coefficient, input logic signed [10:0] term0, input logic signed [10:0] term1);
         logic signed [13:0] total;
         logic        [11:0] result;
         total  = 14'($signed(coefficient)) - 14'(term0) - 14'(term1);
@@ -155,9 +165,12 @@ module rdc_lms #(
 
             assign host_write = coef_wr_en & (coef_wr_index == 4'(tap));
 
+            // The clock also runs during reset, so the reset value is loaded
+            // where a simulator starts with the reset already low and sees
+            // no reset edge.
             rdc_clock_gate u_clock_gate (
                 .clk         (clk),
-                .enable      (host_write | adapt),
+                .enable      (host_write | adapt | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (gated_clk)
             );
