@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equalizer.sh    Front-end unit tests in Verilator and Icarus
+# ============================================================================
+#
+# Usage: tests/unit/equalizer.sh [verilator|iverilog|all] [BENCH...]
+# RTL_DIR selects another copy of the RTL and TAPS the tap counts. Build files
+# go to build/frontend/.
+
+set -u
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL_DIR:-$repo/rtl}
+work=${WORK_DIR:-$repo/build/frontend/unit}
+simulator=${1:-verilator}
+shift || true
+benches=("$@")
+if [ ${#benches[@]} -eq 0 ]; then
+    benches=(equalizer_limit_tb equalizer_fir_tb equalizer_lms_tb latency_tb)
+fi
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
+    echo "FAIL no cell models under PDK_ROOT ($cells)"
+    exit 1
+fi
+sources=(rdc_equalizer.sv rdc_limit_eq.sv rdc_fir.sv rdc_lms.sv rdc_rll_slicer.sv rdc_clock_gate.sv)
+for file in "${sources[@]}"; do
+    if [ ! -f "$rtl/$file" ]; then
+        echo "FAIL missing $rtl/$file"
+        exit 1
+    fi
+done
+
+# Tap counts for each bench, unless TAPS names them
+taps_for() {
+    if [ -n "${TAPS:-}" ]; then
+        echo "$TAPS"
+        return
+    fi
+    case $1 in
+        latency_tb)         echo "7 9 13" ;;
+        equalizer_limit_tb) echo "9" ;;
+        *)                  echo "7 9 11 13" ;;
+    esac
+}
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+run_verilator() {
+    local bench=$1
+    local taps=$2
+    local dir=$work/verilator/${bench}_$taps
+    mkdir -p "$dir"
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+        -DFUNCTIONAL -DUNIT_DELAY= -GNUM_TAPS="$taps" --top-module "$bench" \
+        --Mdir "$dir" -o sim "$repo/tests/unit/$bench.sv" "${sources[@]/#/$rtl/}" \
+        -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" > "$dir/build.log" 2>&1 || {
+        echo "FAIL $bench NUM_TAPS=$taps: Verilator build failed, see $dir/build.log"
+        return 1
+    }
+    "$dir/sim" > "$dir/run.log" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|MISMATCH|LATENCY)" "$dir/run.log" | head -20
+    if [ $status -ne 0 ] || ! grep -q "^PASS" "$dir/run.log"; then
+        return 1
+    fi
+}
+
+run_iverilog() {
+    local bench=$1
+    local taps=$2
+    local dir=$work/iverilog/${bench}_$taps
+    mkdir -p "$dir"
+    iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -P"$bench.NUM_TAPS=$taps" -s "$bench" \
+        -o "$dir/sim.vvp" "$repo/tests/unit/$bench.sv" "${sources[@]/#/$rtl/}" \
+        -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" > "$dir/build.log" 2>&1 || {
+        echo "FAIL $bench NUM_TAPS=$taps: Icarus build failed, see $dir/build.log"
+        return 1
+    }
+    vvp -n "$dir/sim.vvp" > "$dir/run.log" 2>&1
+    local status=$?
+    grep -E "^(PASS|FAIL|MISMATCH|LATENCY)" "$dir/run.log" | head -20
+    if [ $status -ne 0 ] || ! grep -q "^PASS" "$dir/run.log"; then
+        return 1
+    fi
+}
+
+failures=0
+case $simulator in
+    all)       simulators=(verilator iverilog) ;;
+    verilator) simulators=(verilator) ;;
+    iverilog)  simulators=(iverilog) ;;
+    *)         echo "FAIL unknown simulator $simulator"; exit 1 ;;
+esac
+
+for sim in "${simulators[@]}"; do
+    for bench in "${benches[@]}"; do
+        if [ ! -f "$repo/tests/unit/$bench.sv" ]; then
+            echo "FAIL missing bench $bench"
+            failures=$((failures + 1))
+            continue
+        fi
+        for taps in $(taps_for "$bench"); do
+            echo "== $sim $bench NUM_TAPS=$taps"
+            "run_$sim" "$bench" "$taps" || failures=$((failures + 1))
+        done
+    done
+done
+
+if [ $failures -ne 0 ]; then
+    echo "FAIL front-end unit tests: $failures run(s) failed"
+    exit 1
+fi
+echo "PASS front-end unit tests"
