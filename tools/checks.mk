@@ -1,0 +1,14 @@
+# ==============================================================================
+# checks.mk    tool commands of the project's own checks
+# ==============================================================================
+
+CHECK_THREADS ?= 2
+SIMULATOR     ?= /usr/local/bin/poppy
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+# Registers and memories start unknown. Cell timing is off, so the kit's
+# models run as zero-delay logic.
+FOUR_STATE_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top reset_x_tb -f
+export FOUR_STATE_SIM
