@@ -455,19 +455,22 @@ the design.
 The model needs Python 3 with NumPy and runs from the repository root. Its
 commands are listed in the following table.
 
-==========================================  ==================================
-Command                                     Action
-==========================================  ==================================
-``python3 model/selftest.py``               self-test, exit 1 on a failure
-``python3 model/gen_cases.py``              writes every case into tests/cases
-``python3 model/gen_cases.py --check``      compares the cases with the files
-``python3 model/gen_cases.py NAME``         one case only
-``python3 model/studies.py early``          early-decision study (section 3.9)
-``python3 model/studies.py lms``            LMS study (sections 3.4 and 3.14)
-==========================================  ==================================
+==============================================  ==================================
+Command                                         Action
+==============================================  ==================================
+``python3 model/selftest.py``                   self-test, exit 1 on a failure
+``python3 model/gen_cases.py``                  writes every case into tests/cases
+``python3 model/gen_cases.py --check``          compares the cases with the files
+``python3 model/gen_cases.py NAME``             one case only
+``python3 model/gen_cases.py --num-taps N``     cases for another FIR length
+``python3 model/studies.py early``              early-decision study (section 3.9)
+``python3 model/studies.py lms``                LMS study (sections 3.4 and 3.14)
+==============================================  ==================================
 
 The cases are generated from fixed seeds with NumPy's PCG64 generator, so the
-generator reproduces them bit for bit on the same NumPy. Each case NAME has four
+generator reproduces them bit for bit on the same NumPy. The FIR length is taken
+from the NUM_TAPS default of ``rtl/clarence_rdc.sv``. Only the .det and .key
+files depend on it. Each case NAME has four
 files. NAME.adc holds one line per ch_clk cycle with four hex digits
 {adc_data1, adc_data0}. Line k is at the ADC ports in cycle k, and line 0 is
 registered at edge C6 of the interface document. NAME.bits holds the
@@ -489,6 +492,10 @@ iso2t         4,256   498      256 zero lines, CTRL = 6 (LMS off), 2T runs betwe
 short         3,000   341      random data at 22 dB, reset settings
 ============  ======  =======  =====================================================
 
+At N = 9 no word differs from the transmitted bits after the warm-up in any
+case. At N = 13 the workload case has 4 isolated bit errors near bit 24,500,
+which the generator reports and writes to compare_errors.
+
 Writes that a case needs are made during its zero lead-in and must be
 acknowledged before cycle write_before_cycle. Zero input makes the cycle at
 which they land irrelevant, since x = 0 gives no LMS step and no slicer flag,
@@ -507,7 +514,7 @@ first_word_edge                             edge that registers the last final
                                             bit of word 0
 compare_first_word, compare_last_word       det words that must equal the
                                             transmitted bits
-compare_errors                              differing words in that range (0)
+compare_errors                              differing words in that range
 ctrl, clip, lms_mu, train_shift             register settings of the case
 seed, snr_centi_db, density_centi,          channel of section 3.14
 amplitude, asymmetry

@@ -3,7 +3,7 @@
 # =============================================================================
 
 from dataclasses import dataclass
-from math import erf, log10
+from math import erf
 
 import numpy as np
 
@@ -80,10 +80,6 @@ def read_signal(bits, channel, rng):
     if channel.sigma() > 0:
         analog = analog + rng.normal(0.0, channel.sigma(), len(bits))
     return np.clip(np.round(analog), -128, 127).astype(np.int64)
-
-
-def snr_for_sigma(amplitude, sigma):
-    return 20 * log10(amplitude / sigma) if sigma > 0 else float("inf")
 
 
 def ideal_samples(bits):

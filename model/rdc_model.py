@@ -89,7 +89,7 @@ class Settings:
     slicer_en: bool = True
     coefficients: list = None
     references: list = None
-    # model studies only; the hardware has neither knob
+    # for the model studies, not in the hardware
     lms_sign: int = -1
     early_depth: int = 1
 
