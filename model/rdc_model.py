@@ -105,8 +105,16 @@ class Settings:
 
 @dataclass
 class Timing:
-    """Edges count from the cycle in which a pair is at the ADC port."""
+    """Edges count from the cycle in which a pair is at the ADC port.
+
+    The last three fields are the detector's schedule: the position of pair 0
+    in its first trace-back block, D_final after the detector input, and the
+    training edge after D_final.
+    """
     num_taps: int = 9
+    block_phase: int = 0
+    final_after_input: int = 262
+    train_after_final: int = 2
 
     @property
     def main_tap(self):
@@ -135,12 +143,11 @@ class Timing:
 
     @property
     def final_edge(self):
-        # write, trace, hold and decode a 64-cycle block, then reverse it
-        return self.eq_edge + 262
+        return self.eq_edge + self.final_after_input
 
     @property
     def train_edge(self):
-        return self.final_edge + 2
+        return self.final_edge + self.train_after_final
 
 
 # =============================================================================
@@ -190,9 +197,9 @@ class Result:
 
 class Datapath:
 
-    def __init__(self, samples, settings=None, reference_bits=None):
+    def __init__(self, samples, settings=None, reference_bits=None, timing=None):
         self.settings = settings or Settings()
-        self.timing = Timing(num_taps=self.settings.num_taps)
+        self.timing = timing or Timing(num_taps=self.settings.num_taps)
         self.samples = list(samples)
         self.reference_bits = reference_bits
         self.pairs = len(self.samples) // 2
@@ -391,7 +398,7 @@ class Datapath:
             decided = k - depth
             if decided >= self.start:
                 self.lms_update(decided, self.early_decision(decided, depth))
-            if (k - self.start) % BLOCK_LENGTH == BLOCK_LENGTH - 1:
+            if (k - self.start + self.timing.block_phase) % BLOCK_LENGTH == BLOCK_LENGTH - 1:
                 self.trace_back(k)
         self.finish()
         return self.result
@@ -418,10 +425,10 @@ class Datapath:
             result.word_edges.append(last_pair + self.timing.final_edge)
 
 
-def run(samples, settings=None, reference_bits=None):
+def run(samples, settings=None, reference_bits=None, timing=None):
     """Run the datapath over ADC samples, two per cycle with lane 0 first.
 
     Sample 2k and 2k+1 form .adc line k.  reference_bits, when given, are the
     transmitted NRZ bits (None where unknown) for counting early-decision errors.
     """
-    return Datapath(samples, settings, reference_bits).run()
+    return Datapath(samples, settings, reference_bits, timing).run()
