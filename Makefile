@@ -27,7 +27,7 @@ SRAM_NAME    = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME)_TT_1p8V_25C.lib
 FLOW_SDC     = constraints/clarence_rdc_flow.sdc
 SDC_FILES    = $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl field.tcl pins.tcl scan_replace.tcl macros.tcl tapcell.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl field.tcl pins.tcl scan_replace.tcl macros.tcl tapcell.tcl face_registers.tcl pdn.tcl)
 
 # Sources in design.json's order, else the package ahead of the modules.
 RTL ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
@@ -42,7 +42,7 @@ ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WOR
             RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
-.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan picture sweep sweep-one clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency picture sweep sweep-one clean FORCE
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -134,7 +134,13 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/clarence_rdc.toml --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
-	DB=$(RESULTS)/3_place.odb $(PNR) scripts/check_floorplan.tcl
+	DB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl
+
+check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
+	for mode in func shift flow; do \
+	    DB=$(RESULTS)/3_place.odb MODE=$$mode SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
+	        $(PNR) scripts/check_constraints.tcl || exit 1; \
+	done
 
 picture: $(RESULTS)/3_place.def
 	DEF=$(RESULTS)/3_place.def PNG=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
@@ -151,8 +157,20 @@ sweep-one:
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/clarence_rdc.toml
 
+# Front end's adaptation latency test
+latency:
+	bash tests/unit/latency.sh
+
+# The landing checks: sources and bench, the flow through placement with its
+# own checks, the equivalence of the placed netlist and the early sign-off.
 ci:
-	bash .ci/run
+	signoff run signoff/clarence_rdc.toml --only lock,design,bench
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-constraints
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory latency
 
 clean:
 	rm -rf $(BUILD)

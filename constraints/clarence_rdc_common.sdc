@@ -94,6 +94,11 @@ if {$rdc_mode eq "flow"} {
 # ------------------------------------------------------------------------------
 set reset_ports [get_ports {ch_rst_n sys_rst_n}]
 
+# Each reset is launched at its own domain's edge, so that its paths start
+# from a clock, and the bound below replaces the period.
+set_input_delay {*}$ch_outside  0.0 [get_ports ch_rst_n]
+set_input_delay {*}$sys_outside 0.0 [get_ports sys_rst_n]
+
 # The resets come from the drive's reset controller with no timing to either
 # clock. They are bounded by one ch_clk period into their synchronizers.
 set_max_delay 13.333 -ignore_clock_latency -from $reset_ports

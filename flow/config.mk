@@ -37,6 +37,7 @@ export FOOTPRINT_TCL       = $(RDC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(RDC_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(RDC_ROOT)/flow/macros.tcl
 export TAPCELL_TCL         = $(RDC_ROOT)/flow/tapcell.tcl
+export POST_TAPCELL_TCL    = $(RDC_ROOT)/flow/face_registers.tcl
 export PDN_TCL             = $(RDC_ROOT)/flow/pdn.tcl
 
 # ------------------------------------------------------------------------------

@@ -40,7 +40,8 @@ if {[dict size $banks] != 6} {
 # Face strips
 # ------------------------------------------------------------------------------
 # Two rows along each data face take that bank's capture and write registers,
-# so that dout1 nets stay within reach of the macro's 27.56 fF drive.
+# so that dout1 nets stay within reach of the macro's 27.56 fF drive. Each
+# strip is a region whose group names its registers for the placement step.
 set strip [expr {$::field_capture_rows * $row_height}]
 proc row_above {y} { expr {$::core_y0 + ceil(($y - $::core_y0) / $::row_height) * $::row_height} }
 proc row_below {y} { expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height) * $::row_height} }
@@ -86,13 +87,13 @@ foreach {column names} $::field_columns {
         keep_out $macro_x1 $field_y0 [expr {$macro_x1 + $::field_side_channel}] $field_y1
     }
 
-    # Between the strips, from the field's foot to the core's top edge
+    # Above and below the column's banks, strips included: the face
+    # registers are placed there by hand, and repair may still buffer there.
     set floor $field_y0
     foreach bank [lreverse $names] {
-        lassign [dict get $strips $bank read] - read_y0 - read_y1
-        lassign [dict get $strips $bank write] - write_y0 - write_y1
-        keep_out $macro_x0 $floor $macro_x1 $read_y0
-        set floor $write_y1
+        lassign [dict get $field bank $bank] - y
+        keep_out $macro_x0 $floor $macro_x1 $y
+        set floor [expr {$y + $height}]
     }
     keep_out $macro_x0 $floor $macro_x1 $field_y1
 }

@@ -1,0 +1,58 @@
+# ==============================================================================
+# report_timing.tcl    setup and hold of a stage at the slow corner
+# ==============================================================================
+# DB names the database, SDC the mode's constraints. Clocks are ideal before
+# the tree is built and propagated after it.
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(SRAM_LIB)
+read_db $::env(DB)
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Sign-off derates: 5% on cells and nets, 10% on the SRAM, whose view is typical only.
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+foreach clock {ch_clk sys_clk} {
+    foreach {side kind} {max setup min hold} {
+        with_output_to_variable text { report_checks -path_delay $side -to [get_clocks $clock] -format end -group_path_count 1 }
+        set slack none
+        regexp {(-?\d+\.\d+)\s*\(?(VIOLATED|MET)\)?\s*$} [string trim $text] -> slack
+        foreach line [split $text \n] {
+            if {[regexp {^\S+\s+-?\d+\.\d+\s+-?\d+\.\d+\s+(-?\d+\.\d+)} $line -> value]} { set slack $value }
+        }
+        puts [format "%-8s %-5s worst slack %s ns" $clock $kind $slack]
+    }
+}
+
+proc loop_slack {label from to} {
+    set from_pins [get_pins -quiet $from]
+    set to_pins [get_pins -quiet $to]
+    if {![llength $from_pins] || ![llength $to_pins]} {
+        puts [format "%-28s no registers match" $label]
+        return
+    }
+    report_checks -path_delay max -from $from_pins -to $to_pins -format full_clock_expanded -fields {fanout cap slew} -digits 3
+}
+
+# ------------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------------
+puts "\nACS recursion"
+loop_slack acs {u_detector.u_acs.path_metric*/CLK} {u_detector.u_acs.path_metric*/D}
+puts "\nFIR stages"
+loop_slack fir {u_equalizer.u_fir.*/CLK} {u_equalizer.u_fir.*/D}
+puts "\nWorst endpoints"
+report_checks -path_delay max -group_path_count 20 -format end -digits 3
+puts "\nWorst paths"
+report_checks -path_delay max -group_path_count 3 -format full -digits 3
+puts "\nWorst hold"
+report_checks -path_delay min -group_path_count 3 -format full -digits 3

@@ -1,0 +1,68 @@
+# ==============================================================================
+# check_constraints.tcl    placed design against every mode's constraints
+# ==============================================================================
+# DB names the placed database and MODE the constraints (func, shift, flow).
+# Fails on a query that matches nothing, an unconstrained endpoint, an
+# illegal placement or an open supply grid.
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts [format "PASS  %-24s %s" $name $detail]
+    } else {
+        incr ::failed
+        puts [format "FAIL  %-24s %s" $name $detail]
+    }
+}
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(SRAM_LIB)
+read_db $::env(DB)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Queries that match nothing
+# ------------------------------------------------------------------------------
+# Each object query of the constraints is wrapped, so that an empty result
+# is counted with the line that asked for it.
+set ::empty_queries {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $command ::checked_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [::checked_COMMAND {*}$args]
+        if {![llength $found] && "-quiet" ni $args} {
+            lappend ::empty_queries "COMMAND $args"
+        }
+        return $found
+    }]
+}
+
+set mode $::env(MODE)
+read_sdc constraints/clarence_rdc_$mode.sdc
+verdict sdc_matches_$mode [expr {![llength $::empty_queries]}] \
+    [expr {[llength $::empty_queries] ? [lrange $::empty_queries 0 2] : "every query of the $mode constraints matches"}]
+
+estimate_parasitics -placement
+with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+set lines [lsearch -all -inline -regexp [split $report \n] {\S}]
+verdict constrained_$mode [expr {![llength $lines]}] \
+    [expr {[llength $lines] ? "[llength $lines] lines from check_setup, first [lrange $lines 0 2]" : "check_setup clean"}]
+
+# ------------------------------------------------------------------------------
+# Placement and supplies
+# ------------------------------------------------------------------------------
+set legal [expr {![catch {check_placement -verbose} message]}]
+verdict legal_placement $legal [expr {$legal ? "cells and macros legal" : $message}]
+
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net} message]}]
+    verdict supply_$net $ok [expr {$ok ? "every instance reaches the $net grid" : $message}]
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
