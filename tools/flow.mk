@@ -13,7 +13,8 @@ PNR       = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 # equivalence check.
 define run_synthesis
 	mkdir -p $(1)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_LIB=$(SRAM_LIB) \
+	@echo "synthesis at NUM_TAPS=$(NUM_TAPS) into $(1)"
+	@PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SRAM_LIB=$(SRAM_LIB) \
 	NUM_TAPS=$(NUM_TAPS) SYNTH_THREADS=$(FLOW_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	gatesyn --run-record $(1)/record.json tools/synth.tcl $(1) $(FLOW_SDC) $(RTL) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }

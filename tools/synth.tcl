@@ -45,6 +45,11 @@ read_rtl -top clarence_rdc -parameter NUM_TAPS=$::env(NUM_TAPS) -ignore_assertio
 link_design
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Sign-off derates paths by 5%; synthesis aims 5% further, because its adder
+# choice otherwise spends the whole period and leaves placement nothing.
+set_timing_derate -early 0.95
+set_timing_derate -late  1.10
+
 # Instantiated clock gates stay, also one whose enable is constant.
 set clock_gates [get_cells -hier -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
