@@ -14,6 +14,16 @@ set_clock_uncertainty -setup 0.60 [get_clocks sys_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks {ch_clk sys_clk}]
 
 # ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM has a typical view only, which stands in at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# ------------------------------------------------------------------------------
 # Test control
 # ------------------------------------------------------------------------------
 # scan_mode is a static tester pin, set only while the chains shift.
@@ -70,19 +80,21 @@ set_input_delay  {*}$sys_outside -min 0.0  $ecc_inputs
 set_output_delay {*}$sys_outside -max 10.0 $ecc_outputs
 set_output_delay {*}$sys_outside -min 0.0  $ecc_outputs
 
-# Scan ports, west edge: chains 0 to 5 shift on ch_clk, 6 and 7 on sys_clk
+# Scan ports, west edge: chains 0 to 5 shift on ch_clk, 6 and 7 on sys_clk.
+# The budgets are those of mode shift; mode func keeps them although
+# scan_out is undefined there, so that no output is left untimed.
 set ch_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set ch_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set sys_scan_in  [get_ports {scan_in[6] scan_in[7]}]
 set sys_scan_out [get_ports {scan_out[6] scan_out[7]}]
-set_input_delay  {*}$ch_outside  -max 4.0 $ch_scan_in
-set_input_delay  {*}$ch_outside  -min 0.0 $ch_scan_in
-set_output_delay {*}$ch_outside  -max 4.0 $ch_scan_out
-set_output_delay {*}$ch_outside  -min 0.0 $ch_scan_out
-set_input_delay  {*}$sys_outside -max 4.0 $sys_scan_in
-set_input_delay  {*}$sys_outside -min 0.0 $sys_scan_in
-set_output_delay {*}$sys_outside -max 4.0 $sys_scan_out
-set_output_delay {*}$sys_outside -min 0.0 $sys_scan_out
+set_input_delay  {*}$ch_outside  -max 10.0 $ch_scan_in
+set_input_delay  {*}$ch_outside  -min 0.0  $ch_scan_in
+set_output_delay {*}$ch_outside  -max 10.0 $ch_scan_out
+set_output_delay {*}$ch_outside  -min 0.0  $ch_scan_out
+set_input_delay  {*}$sys_outside -max 10.0 $sys_scan_in
+set_input_delay  {*}$sys_outside -min 0.0  $sys_scan_in
+set_output_delay {*}$sys_outside -max 10.0 $sys_scan_out
+set_output_delay {*}$sys_outside -min 0.0  $sys_scan_out
 
 if {$rdc_mode eq "flow"} {
     set_input_delay {*}$ch_outside -max 4.0 [get_ports scan_en]

@@ -10,12 +10,6 @@ read_db $::env(DB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# Sign-off derates: 5% on cells and nets, 10% on the SRAM, whose view is typical only.
-set_timing_derate -early 0.95
-set_timing_derate -late  1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

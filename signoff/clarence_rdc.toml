@@ -9,15 +9,76 @@ design  = "design.json"
 # Built views
 # ------------------------------------------------------------------------------
 [files]
-synth = "build/clarence_rdc/synth.v"
-def   = "build/clarence_rdc/final.def"
-gds   = "build/clarence_rdc/final.gds"
+synth = "build/flow/synth/clarence_rdc.v"
+def   = "build/flow/orfs/results/sky130hd/clarence_rdc/base/6_final.def"
+gds   = "build/flow/orfs/results/sky130hd/clarence_rdc/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell
+# meets; these pins are held to the constraints' max transition instead.
+[[timing.macro_pin]]
+name = [
+    "u_survivor_bank0.u_macro/addr0*", "u_survivor_bank0.u_macro/addr1*", "u_survivor_bank0.u_macro/wmask0*",
+    "u_survivor_bank1.u_macro/addr0*", "u_survivor_bank1.u_macro/addr1*", "u_survivor_bank1.u_macro/wmask0*",
+    "u_survivor_bank2.u_macro/addr0*", "u_survivor_bank2.u_macro/addr1*", "u_survivor_bank2.u_macro/wmask0*",
+    "u_survivor_bank3.u_macro/addr0*", "u_survivor_bank3.u_macro/addr1*", "u_survivor_bank3.u_macro/wmask0*",
+    "u_history_bank0.u_macro/addr0*",  "u_history_bank0.u_macro/addr1*",  "u_history_bank0.u_macro/wmask0*",
+    "u_history_bank1.u_macro/addr0*",  "u_history_bank1.u_macro/addr1*",  "u_history_bank1.u_macro/wmask0*",
+]
+reason = "the SRAM view's 0.04 ns input slew limit is met by no cell of the library; its setup and hold tables are flat in slew"
+
+# ------------------------------------------------------------------------------
+# Port budgets beside the locked ones
+# ------------------------------------------------------------------------------
+# The ready signals of both streams, as the specification states them.
+[[timing.port]]
+name     = ["det_ready"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["cmd_ready"]
+output_ns = [0.0, 9.0]
+
+# Scan ports, on their chain's clock. Their budgets are those of mode shift,
+# which mode func keeps although scan_out is undefined there.
+[[timing.port]]
+name      = ["scan_in"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+output_ns = [0.0, 10.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name     = ["adc_data0", "adc_data1"]
+modes    = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name     = ["cmd_valid", "cmd_data"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["det_valid", "det_data", "det_resp"]
+modes     = ["shift"]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name     = ["ecc_n_valid", "ecc_n_be", "ecc_n_data"]
+modes    = ["shift"]
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = ["ecc_s_valid", "ecc_s_be", "ecc_s_data"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
 
 # ------------------------------------------------------------------------------
 # Modes
