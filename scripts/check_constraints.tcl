@@ -26,15 +26,27 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # ------------------------------------------------------------------------------
 # Queries that match nothing
 # ------------------------------------------------------------------------------
-# Each object query of the constraints is wrapped, so that an empty result
-# is counted with the line that asked for it.
+# Each object query of the constraints is wrapped, so that a pattern which
+# matches nothing is counted even where others in the same query match.
 set ::empty_queries {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command ::checked_$command
     proc $command {args} [string map [list COMMAND $command] {
         set found [::checked_COMMAND {*}$args]
-        if {![llength $found] && "-quiet" ni $args} {
-            lappend ::empty_queries "COMMAND $args"
+        if {"-quiet" in $args} { return $found }
+        if {"-of_objects" in $args || "-filter" in $args} {
+            if {![llength $found]} { lappend ::empty_queries "COMMAND $args" }
+            return $found
+        }
+        set options {}
+        set patterns {}
+        foreach word $args {
+            if {[string match -* $word]} { lappend options $word } else { lappend patterns {*}$word }
+        }
+        foreach pattern $patterns {
+            if {![llength [::checked_COMMAND -quiet {*}$options $pattern]]} {
+                lappend ::empty_queries "COMMAND $pattern"
+            }
         }
         return $found
     }]
