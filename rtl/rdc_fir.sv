@@ -16,6 +16,7 @@ module rdc_fir #(
     localparam int MAIN_TAP   = (NUM_TAPS - 1) / 2;
     localparam int LAST_STAGE = NUM_TAPS / 2;
     localparam int SUM_WIDTH  = 24;
+    localparam int ROW_WIDTH  = 20;
 
     // Every carry-save product holds c*z + PRODUCT_OFFSET, because the
     // Baugh-Wooley rows are written without sign extension. Each output
@@ -40,7 +41,9 @@ module rdc_fir #(
         return result;
     endfunction
 
-    function automatic redundant_t multiply(input logic [11:0] coefficient, input logic [7:0] sample);
+    // Returns the carry vector without its zero LSB, then the sum vector.
+    // Both are below 2^20 because their sum is.
+    function automatic logic [2*ROW_WIDTH-2:0] multiply(input logic [11:0] coefficient, input logic [7:0] sample);
         logic [SUM_WIDTH-1:0] rows [8];
         redundant_t           level1a;
         redundant_t           level1b;
@@ -64,20 +67,22 @@ module rdc_fir #(
         level2b = compress(level1b.carry, rows[6], rows[7]);
         level3  = compress(level2a.sum, level2a.carry, level2b.sum);
         level4  = compress(level3.sum, level3.carry, level2b.carry);
-        return level4;
+        return {level4.carry[ROW_WIDTH-1:1], level4.sum[ROW_WIDTH-1:0]};
     endfunction
 
     // ------------------------------------------------------------------------
     // Product stage
     // ------------------------------------------------------------------------
 
-    redundant_t products0 [NUM_TAPS];
-    redundant_t products1 [NUM_TAPS];
+    logic [ROW_WIDTH-1:0] product_sum0 [NUM_TAPS];
+    logic [ROW_WIDTH-1:1] product_carry0 [NUM_TAPS];
+    logic [ROW_WIDTH-1:0] product_sum1 [NUM_TAPS];
+    logic [ROW_WIDTH-1:1] product_carry1 [NUM_TAPS];
 
     always_ff @(posedge clk) begin
         for (int tap = 0; tap < NUM_TAPS; tap++) begin
-            products0[tap] <= multiply(coefficients[tap], sample0);
-            products1[tap] <= multiply(coefficients[tap], sample1);
+            {product_carry0[tap], product_sum0[tap]} <= multiply(coefficients[tap], sample0);
+            {product_carry1[tap], product_sum1[tap]} <= multiply(coefficients[tap], sample1);
         end
     end
 
@@ -105,12 +110,12 @@ module rdc_fir #(
         from_lane1_sum   = '0;
         from_lane1_carry = '0;
         if (tap0 < NUM_TAPS) begin
-            from_lane0_sum   = products0[tap0].sum;
-            from_lane0_carry = products0[tap0].carry;
+            from_lane0_sum   = SUM_WIDTH'(product_sum0[tap0]);
+            from_lane0_carry = SUM_WIDTH'({product_carry0[tap0], 1'b0});
         end
         if (tap1 >= 0 && tap1 < NUM_TAPS) begin
-            from_lane1_sum   = products1[tap1].sum;
-            from_lane1_carry = products1[tap1].carry;
+            from_lane1_sum   = SUM_WIDTH'(product_sum1[tap1]);
+            from_lane1_carry = SUM_WIDTH'({product_carry1[tap1], 1'b0});
         end
         first  = compress(previous, from_lane0_sum, from_lane0_carry);
         second = compress(first.sum, first.carry, from_lane1_sum);

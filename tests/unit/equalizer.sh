@@ -25,13 +25,13 @@ fi
 
 cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
-    echo "FAIL no cell models under PDK_ROOT ($cells)"
+    echo "FAIL no cell models under PDK_ROOT ($cells): 0 passed, 1 failed"
     exit 1
 fi
 sources=(rdc_equalizer.sv rdc_limit_eq.sv rdc_fir.sv rdc_lms.sv rdc_rll_slicer.sv rdc_clock_gate.sv)
 for file in "${sources[@]}"; do
     if [ ! -f "$rtl/$file" ]; then
-        echo "FAIL missing $rtl/$file"
+        echo "FAIL missing $rtl/$file: 0 passed, 1 failed"
         exit 1
     fi
 done
@@ -92,12 +92,13 @@ run_iverilog() {
     fi
 }
 
+passes=0
 failures=0
 case $simulator in
     all)       simulators=(verilator iverilog) ;;
     verilator) simulators=(verilator) ;;
     iverilog)  simulators=(iverilog) ;;
-    *)         echo "FAIL unknown simulator $simulator"; exit 1 ;;
+    *)         echo "FAIL unknown simulator $simulator: 0 passed, 1 failed"; exit 1 ;;
 esac
 
 for sim in "${simulators[@]}"; do
@@ -109,13 +110,17 @@ for sim in "${simulators[@]}"; do
         fi
         for taps in $(taps_for "$bench"); do
             echo "== $sim $bench NUM_TAPS=$taps"
-            "run_$sim" "$bench" "$taps" || failures=$((failures + 1))
+            if "run_$sim" "$bench" "$taps"; then
+                passes=$((passes + 1))
+            else
+                failures=$((failures + 1))
+            fi
         done
     done
 done
 
-if [ $failures -ne 0 ]; then
-    echo "FAIL front-end unit tests: $failures run(s) failed"
+if [ $failures -ne 0 ] || [ $passes -eq 0 ]; then
+    echo "FAIL front-end unit tests: $passes passed, $failures failed"
     exit 1
 fi
-echo "PASS front-end unit tests"
+echo "PASS front-end unit tests: $passes passed, $failures failed"
