@@ -120,7 +120,8 @@ views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	    DB=$(RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) $(PNR) flow/abstract.tcl \
+	    DB=$(RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
+	        $(PNR) flow/abstract.tcl \
 	        > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
