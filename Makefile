@@ -42,7 +42,7 @@ ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WOR
             RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
-.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency picture sweep sweep-one clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency timing picture sweep sweep-one clean FORCE
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -142,6 +142,15 @@ check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	    DB=$(RESULTS)/3_place.odb MODE=$$mode SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
 	        $(PNR) scripts/check_constraints.tcl || exit 1; \
 	done
+
+# Setup and hold of the placed and clock-tree stages, at the slow and fast corners
+timing: $(RESULTS)/3_place.odb $(SRAM_LIB)
+	for stage in 3_place 4_cts; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    test -f $(RESULTS)/$$stage.odb || continue; \
+	    DB=$(RESULTS)/$$stage.odb SDC=constraints/clarence_rdc_func.sdc CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
+	        FLOW_HOME=$(FLOW_HOME) $(PNR) flow/report_timing.tcl > $(BUILD)/timing_$${stage}_$$corner.rpt 2>&1 || exit 1; \
+	    echo "$$stage $$corner"; grep "worst slack" $(BUILD)/timing_$${stage}_$$corner.rpt; \
+	done; done
 
 picture: $(RESULTS)/3_place.def
 	DEF=$(RESULTS)/3_place.def PNG=$(RDC_ROOT)/$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \

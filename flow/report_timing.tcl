@@ -1,14 +1,24 @@
 # ==============================================================================
-# report_timing.tcl    setup and hold of a stage at the slow corner
+# report_timing.tcl    setup and hold of a stage at one corner
 # ==============================================================================
-# DB names the database, SDC the mode's constraints. Clocks are ideal before
-# the tree is built and propagated after it.
+# DB names the database, SDC the mode's constraints and CORNER the Liberty
+# corner (ss_100C_1v60 by default). Clocks are ideal before the tree is built
+# and propagated after it.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}]
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DB)
-read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# After the tree, the port budgets count from the mean clock arrival.
+set tree [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] || [llength [get_cells -quiet -hierarchical *clkbuf*]]}]
+if {$tree} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
+read_sdc $::env(SDC)
+if {$tree} { set_propagated_clock [all_clocks] }
 
 estimate_parasitics -placement
 
@@ -45,8 +55,8 @@ loop_slack acs {u_detector.u_acs.path_metric*/CLK} {u_detector.u_acs.path_metric
 puts "\nFIR stages"
 loop_slack fir {u_equalizer.u_fir.*/CLK} {u_equalizer.u_fir.*/D}
 puts "\nWorst endpoints"
-report_checks -path_delay max -group_path_count 20 -format end -digits 3
+report_checks -path_delay max -path_group {ch_clk sys_clk} -group_path_count 15 -format end -digits 3
 puts "\nWorst paths"
-report_checks -path_delay max -group_path_count 3 -format full -digits 3
+report_checks -path_delay max -path_group {ch_clk sys_clk} -group_path_count 2 -format full -digits 3
 puts "\nWorst hold"
 report_checks -path_delay min -group_path_count 3 -format full -digits 3
