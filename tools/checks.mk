@@ -12,3 +12,10 @@ SIMULATOR     ?= /usr/local/bin/poppy
 # models run as zero-delay logic.
 FOUR_STATE_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top reset_x_tb -f
 export FOUR_STATE_SIM
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+# The hold-share, utilization and port-skew scripts read the flow's databases
+# in the router, with the checks' own thread count.
+CHECK_PNR = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
