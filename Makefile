@@ -153,8 +153,8 @@ timing: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	done; done
 
 picture: $(RESULTS)/3_place.def
-	DEF=$(RESULTS)/3_place.def PNG=$(RDC_ROOT)/$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	DEF=$(RESULTS)/3_place.def PNG=$(RDC_ROOT)/$(BUILD)/3_place.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # Cell counts at each planned tap count, from synthesis alone.
 sweep: $(SRAM_LIB)
