@@ -68,6 +68,8 @@ done
 # shows here.
 flops=$(grep -cE '^ *sky130_fd_sc_hd__se?df[a-z]*_[0-9]+ ' "$netlist" || true)
 [ "$flops" -eq "$total" ] || fail "$netlist has $flops scan flops, the report's chains $total"
+plain=$(grep -cE '^ *sky130_fd_sc_hd__e?df[a-z]*_[0-9]+ ' "$netlist" || true)
+[ "$plain" -eq 0 ] || fail "$netlist keeps $plain flops without scan"
 echo "scan_shift: $total flops on 8 chains,$plusargs"
 
 # ------------------------------------------------------------------------------
