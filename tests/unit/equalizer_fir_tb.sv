@@ -5,8 +5,7 @@
 `timescale 1ns / 1ps
 
 module equalizer_fir_tb #(
-    parameter int NUM_TAPS = 9,
-    parameter int SEED     = 1
+    parameter int NUM_TAPS = 9
 );
 
     localparam int MAIN_TAP    = (NUM_TAPS - 1) / 2;
@@ -130,12 +129,13 @@ module equalizer_fir_tb #(
         return (value > 0) ? 1 : (value < 0) ? -1 : 0;
     endfunction
 
-    task automatic slice_pair(input int pair, output int corrected [2]);
+    task automatic slice_pair(input int pair, output int corrected0, output int corrected1);
         int mark_step;
         int space_step;
         int offset;
         int value;
         int n;
+        int corrected [2];
         mark_step  = 0;
         space_step = 0;
         for (int lane = 0; lane < 2; lane++) begin
@@ -155,6 +155,8 @@ module equalizer_fir_tb #(
         end
         offset_mark  = saturate(offset_mark + mark_step, 6);
         offset_space = saturate(offset_space + space_step, 6);
+        corrected0   = corrected[0];
+        corrected1   = corrected[1];
         offset_peak  = (offset_mark > offset_peak) ? offset_mark : (-offset_space > offset_peak) ? -offset_space : offset_peak;
     endtask
 
@@ -239,7 +241,7 @@ module equalizer_fir_tb #(
                 $display("MISMATCH pair %0d eq_valid %b, expected %b", pair, eq_valid, window_taken(pair));
             end
             if (eq_valid === 1'b1) begin
-                slice_pair(pair, expected);
+                slice_pair(pair, expected[0], expected[1]);
                 checked++;
                 if ($signed(eq_sample0) != expected[0] || $signed(eq_sample1) != expected[1]) begin
                     errors++;
@@ -258,7 +260,6 @@ module equalizer_fir_tb #(
     end
 
     initial begin
-        void'($urandom(SEED));
         run_segment(24, 1, 400, 1'b0);
         run_segment(0, 0, 2048, 1'b0);
         run_segment(127, 0, 600, 1'b0);

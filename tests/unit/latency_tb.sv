@@ -103,7 +103,11 @@ module latency_tb #(
         if (latency0 > 0 && latency1 > 0 && worst <= LIMIT) begin
             $display("PASS latency NUM_TAPS=%0d worst=%0d limit=%0d", NUM_TAPS, worst, LIMIT);
         end else begin
-            $display("FAIL latency NUM_TAPS=%0d worst=%0d limit=%0d (no update counts as a failure)", NUM_TAPS, worst, LIMIT);
+            if (latency0 < 0 || latency1 < 0) begin
+                $display("FAIL latency NUM_TAPS=%0d: no coefficient update within %0d cycles", NUM_TAPS, TIMEOUT);
+            end else begin
+                $display("FAIL latency NUM_TAPS=%0d worst=%0d limit=%0d", NUM_TAPS, worst, LIMIT);
+            end
             $fatal(1);
         end
         $finish;
