@@ -26,7 +26,7 @@ module rdc_fir #(
     localparam logic [SUM_WIDTH-1:0] CHAIN_START    = SUM_WIDTH'(0) - SUM_WIDTH'(NUM_TAPS) * PRODUCT_OFFSET;
 
     // ------------------------------------------------------------------------
-    // Carry-save helpers
+    // Carry-save functions
     // ------------------------------------------------------------------------
 
     typedef struct packed {
