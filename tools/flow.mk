@@ -40,7 +40,7 @@ define run_equivalence
 	    "  - ['candidate/clarence_rdc.v', 'golden/clarence_rdc.v.boxes']" \
 	    "verilog_design1_top: clarence_rdc" \
 	    "verilog_design2_top: clarence_rdc" \
-	    "liberty_files: ['$(CELL_LIB_SS)']" \
+	    "liberty_files: ['$(CELL_LIB_SS)', '$(SRAM_LIB)']" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
