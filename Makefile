@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 RDC_ROOT     := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
-NUM_TAPS     ?= 9
+NUM_TAPS     ?= 13
 FLOW_THREADS ?= 6
 
 BUILD    := build/flow

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module clarence_rdc #(
-    parameter int NUM_TAPS = 9
+    parameter int NUM_TAPS = 13
 ) (
     input  logic         ch_clk,
     input  logic         ch_rst_n,
