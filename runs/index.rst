@@ -1,0 +1,53 @@
+.. ==========================================================================
+.. index.rst -- table of layout and sign-off runs
+.. ==========================================================================
+
+=================
+Clarence-RDC runs
+=================
+
+Every run that decided something has a record beside this file. The
+following table gives the stage each run reached and its main figures. Setup
+slack is the worst at ss_100C_1v60 (ch_clk / sys_clk), hold is the worst at
+ff_n40C_1v95, and cell area excludes the six SRAMs. An empty cell was not
+measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - NUM_TAPS
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `R01 <r01-first-synthesis.rst>`_
+     - 9
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 244,795
+   * - `R02 <r02-tap-sweep.rst>`_
+     - 7 to 13
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `R03 <r03-place-9taps.rst>`_
+     - 9
+     - clock tree
+     - +0.55 / +5.66
+     - 0
+     - +0.15
+     -
+     -
+     -
