@@ -14,6 +14,14 @@ FOUR_STATE_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) --seed 1 -nospecify
 export FOUR_STATE_SIM
 
 # ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The same simulator shifts the stitched netlist in about a second, where
+# Icarus took 95 s.
+SCAN_SIM = $(SIMULATOR) sim --threads $(CHECK_THREADS) --seed 1 -nospecify --top scan_shift_tb -f
+export SCAN_SIM
+
+# ------------------------------------------------------------------------------
 # Layout checks
 # ------------------------------------------------------------------------------
 # The hold-share, utilization and port-skew scripts read the flow's databases
