@@ -3,7 +3,8 @@
 # scan_shift.sh    Shift simulation through every scan chain
 # ==============================================================================
 # Usage: scan_shift.sh NETLIST REPORT. NETLIST is the scan-stitched netlist,
-# REPORT the stitch step's log or report with one line per chain.
+# REPORT the stitch step's chain report. SCAN_SIM is the simulator's command,
+# followed by the file list and the plusargs.
 
 set -eu
 
@@ -29,8 +30,7 @@ cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" tb/scan_shift_tb.sv; do
     [ -f "$file" ] || fail "missing $file"
 done
-command -v "${IVERILOG:=iverilog}" > /dev/null || fail "no $IVERILOG"
-command -v "${VVP:=vvp}" > /dev/null || fail "no $VVP"
+[ -n "${SCAN_SIM:-}" ] || fail "SCAN_SIM is not set (tools/checks.mk sets it)"
 
 out=${SCAN_SHIFT_OUT:-build/checks/scan_shift}/$(basename "$netlist" .v)
 mkdir -p "$out"
@@ -38,7 +38,7 @@ mkdir -p "$out"
 # ------------------------------------------------------------------------------
 # Chains from the report
 # ------------------------------------------------------------------------------
-# Lines read "chain INDEX CLOCK LENGTH flops ...". Chains 0 to 5 shift on
+# Lines read "chain INDEX CLOCK LENGTH flops FIRST LAST". Chains 0 to 5 shift on
 # ch_clk and 6, 7 on sys_clk.
 chains=$out/chains.txt
 awk '$1 == "chain" && $5 == "flops" { print $2, $3, $4 }' "$report" | sort -n > "$chains"
@@ -75,12 +75,20 @@ echo "scan_shift: $total flops on 8 chains,$plusargs"
 # ------------------------------------------------------------------------------
 # Build and run
 # ------------------------------------------------------------------------------
-"$IVERILOG" -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s scan_shift_tb -o "$out/sim.vvp" \
-    "$netlist" tb/scan_shift_tb.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; fail "build failed, see $out/build.log"; }
+list=$out/files.f
+{
+    echo "+define+FUNCTIONAL"
+    echo "+define+UNIT_DELAY="
+    echo "$netlist"
+    echo "tb/scan_shift_tb.sv"
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+} > "$list"
 
+# Only the bench's own closing line passes: a crash, a time-out or a missing
+# verdict all fail.
 status=0
-timeout "${SCAN_SHIFT_TIMEOUT:-300}" "$VVP" -n "$out/sim.vvp" $plusargs > "$out/sim.log" 2>&1 || status=$?
+timeout "${SCAN_SHIFT_TIMEOUT:-300}" $SCAN_SIM "$list" $plusargs > "$out/sim.log" 2>&1 || status=$?
 
 grep -E "^(ERROR| +scan_out|[a-z ]+: chain)" "$out/sim.log" || true
 verdict=$(grep -E "^SCAN SHIFT (PASS|FAIL)$" "$out/sim.log" | tail -n 1 || true)
