@@ -33,18 +33,20 @@ proc input_net {inst pin} {
 }
 
 # Returns the clock port behind a clock pin's net, through clock gates and
-# buffers, and whether the clock arrives inverted.
+# buffers, whether the clock arrives inverted and whether a gate stands in it.
 proc clock_source {net} {
     set inverted 0
+    set gated 0
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inverted] }
+            if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inverted $gated] }
         }
         set driver [output_iterm $net]
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match *lclkp* $master]} {
+            set gated 1
             set net [input_net $inst CLK]
         } elseif {[string match *inv* $master]} {
             set inverted [expr {!$inverted}]
@@ -65,9 +67,9 @@ foreach inst [$block getInsts] {
     if {![llength $source]} {
         utl::error FLW 721 "scan flop [$inst getName] has no clock port behind it"
     }
-    lassign $source clock inverted
+    lassign $source clock inverted gated
     set falling [expr {[regexp {_s(df|edf)[a-z]*n_} [[$inst getMaster] getName]] != $inverted}]
-    dict set flops $inst [list $clock $falling]
+    dict set flops $inst [list $clock $falling $gated]
 }
 
 # ------------------------------------------------------------------------------
@@ -107,6 +109,61 @@ dict for {inst info} $flops {
     if {[lindex [dict get $flops $next] 0] ne $clock} continue
     dict set second_of $inst $next
 }
+
+# ------------------------------------------------------------------------------
+# Chain tails
+# ------------------------------------------------------------------------------
+# scan_out must be known after a reset in mode func, where the last flop of
+# each chain drives it. A tail is therefore a rising-edge flop with an
+# asynchronous reset on a free-running clock, whose D cone reaches only
+# ports and other such flops of its own clock, so that it holds a known
+# value from the reset on. No synchronizer's first stage qualifies.
+proc has_reset {inst} {
+    foreach pin {RESET_B SET_B} {
+        set net [input_net $inst $pin]
+        if {$net eq "NULL"} continue
+        set driver [output_iterm $net]
+        if {$driver ne "" && [string match *conb* [[[$driver getInst] getMaster] getName]]} { return 0 }
+        return 1
+    }
+    return 0
+}
+
+proc known_after_reset {inst clock flops} {
+    set pending [list [input_net $inst D]]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        if {[dict size $seen] > 400} { return 0 }
+        if {[llength [$net getBTerms]]} continue
+        set driver [output_iterm $net]
+        if {$driver eq ""} { return 0 }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master getType] eq "BLOCK"} { return 0 }
+        if {[dict exists $flops $source]} {
+            if {![has_reset $source] || [lindex [dict get $flops $source] 0] ne $clock} { return 0 }
+            continue
+        }
+        if {[$master isSequential]} { return 0 }
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal]} { lappend pending [$iterm getNet] }
+        }
+    }
+    return 1
+}
+
+set tail_candidates [dict create]
+set paired_stages [concat [dict keys $second_of] [dict values $second_of]]
+dict for {inst info} $flops {
+    lassign $info clock falling gated
+    if {$falling || $gated || $inst in $paired_stages} continue
+    if {[first_stage_input $inst $clock $flops] || ![has_reset $inst]} continue
+    if {[known_after_reset $inst $clock $flops]} { dict set tail_candidates $inst 1 }
+}
+puts "Scan stitching: [dict size $tail_candidates] flops qualify as chain tails"
 
 # Units are single flops or synchronizer pairs, placed at their first flop.
 set units {}
@@ -150,6 +207,32 @@ proc order_band {band} {
     return [concat [lsearch -all -inline -index 1 $order 1] [lsearch -all -inline -index 1 $order 0]]
 }
 
+# Each chain ends on the qualifying flop nearest its band's end. Such flops
+# are few in some bands, so a band may take one from a neighbouring band.
+proc tail_units {domain candidates} {
+    set tails {}
+    foreach unit $domain {
+        set members [lindex $unit 4]
+        if {[llength $members] == 1 && [dict exists $candidates [lindex $members 0]]} {
+            lappend tails $unit
+        }
+    }
+    return $tails
+}
+
+proc pick_tail {band tails} {
+    lassign [lindex $band end] - - x y
+    set best ""
+    foreach unit $tails {
+        set distance [expr {abs([lindex $unit 2] - $x) + abs([lindex $unit 3] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $unit] }
+    }
+    if {$best eq ""} {
+        utl::error FLW 724 "no flop with a reset qualifies as a chain tail on [lindex $band 0 0]"
+    }
+    return [lindex $best 1]
+}
+
 proc flop_count {units} {
     tcl::mathop::+ 0 {*}[lmap unit $units {llength [lindex $unit 4]}]
 }
@@ -170,8 +253,20 @@ foreach {clock indexes} $chain_plan {
             incr done [llength [lindex $domain $end 4]]
             incr end
         }
-        dict set chains $index [list $clock [order_band [lrange $domain $start [expr {$end - 1}]]]]
+        dict set bands $index [order_band [lrange $domain $start [expr {$end - 1}]]]
         set start $end
+    }
+
+    set tails [tail_units $domain $tail_candidates]
+    foreach index $indexes {
+        set tail [pick_tail [dict get $bands $index] $tails]
+        set tails [lsearch -all -inline -not -exact $tails $tail]
+        dict set tail_of $index $tail
+    }
+    set taken [dict values $tail_of]
+    foreach index $indexes {
+        set band [lmap unit [dict get $bands $index] { expr {$unit in $taken ? [continue] : $unit} }]
+        dict set chains $index [list $clock [concat [order_band $band] [list [dict get $tail_of $index]]]]
     }
 }
 
@@ -198,12 +293,19 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# The chain report is read by the scan shift simulation and the layout checks.
+set report_path $::env(RESULTS_DIR)/scan_chains.rpt
+set report [open $report_path w]
+puts $report "# chain  index  clock  length  flops  first  last"
+
 dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
     lassign $chain clock band
     set previous [port_net "scan_in\[$index\]"]
     set length 0
     set wire 0.0
     set last_place {}
+    set first_flop [lindex $band 0 4 0]
+    set last_flop [lindex $band end 4 end]
     foreach unit $band {
         foreach flop [lindex $unit 4] {
             [$flop findITerm SCD] connect $previous
@@ -238,4 +340,7 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
     $out connect $previous
 
     puts [format "  chain %d  %-8s %6d flops  %8.0f um between flops" $index $clock $length [expr {$wire / $dbu_per_um}]]
+    puts $report [format "chain %d %s %d flops %s %s" $index $clock $length [$first_flop getName] [$last_flop getName]]
 }
+close $report
+puts "Scan stitching: chain report $report_path"
