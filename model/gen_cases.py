@@ -40,7 +40,7 @@ class Case:
 
 
 CASES = [
-    Case("workload", seed=101, data_lines=23700, warmup_lines=4000),
+    Case("workload", seed=101, data_lines=23700, snr_db=23.0, warmup_lines=4000),
     Case("lms_mis_set", seed=102, data_lines=4000, lead_lines=256, warmup_lines=2500,
          main_tap_write=333),
     Case("iso2t", seed=103, data_lines=3700, lead_lines=256, asymmetry=10.0, runs="iso2t",

@@ -10,6 +10,7 @@ import numpy as np
 
 import channel
 import rdc_model as model
+from gen_cases import built_num_taps
 
 WARMUP_PAIRS = 4000
 
@@ -43,8 +44,8 @@ def early_levels(datapath, k, depth):
 # =============================================================================
 
 def study_early(arguments):
-    print("Early-decision level errors after %d warm-up pairs, %d seeds of %d pairs"
-          % (WARMUP_PAIRS, len(arguments.seeds), arguments.pairs))
+    print("Early-decision level errors after %d warm-up pairs, %d taps, %d seeds of %d pairs"
+          % (WARMUP_PAIRS, arguments.num_taps, len(arguments.seeds), arguments.pairs))
     print("%-8s %-6s %-12s %-12s %-10s" % ("SNR dB", "depth", "lane 0", "lane 1", "bit errors"))
     for snr_db in arguments.snr:
         for used_depth in (1, 0):
@@ -53,7 +54,7 @@ def study_early(arguments):
             bit_errors = 0
             for seed in arguments.seeds:
                 samples, bits = channel_run(seed, arguments.pairs, snr_db)
-                settings = model.Settings(early_depth=used_depth)
+                settings = model.Settings(num_taps=arguments.num_taps, early_depth=used_depth)
                 datapath = model.Datapath(samples, settings)
                 result = datapath.run()
                 last = max(datapath.best) - 1
@@ -93,13 +94,14 @@ def study_lms(arguments):
     pairs = arguments.pairs
     samples, bits = channel_run(arguments.seeds[0], pairs, arguments.snr[0])
     checkpoints = [250, 500, 1000, 2000, 4000, pairs - 10]
-    print("Main tap c4 and rms FIR-output error (counts) from c4 = 333, SNR %.1f dB, seed %d"
-          % (arguments.snr[0], arguments.seeds[0]))
+    main = (arguments.num_taps - 1) // 2
+    print("Main tap c%d and rms FIR-output error (counts) from c%d = 333, %d taps, SNR %.1f dB, seed %d"
+          % (main, main, arguments.num_taps, arguments.snr[0], arguments.seeds[0]))
     print("%-22s %s" % ("update", " ".join("%9s" % ("pair %d" % p) for p in checkpoints)))
     for name, lms_sign, mu in (("c - e*x, MU 1", -1, 1), ("c + e*x, MU 1", 1, 1),
                                ("c - e*x, MU 0", -1, 0), ("c - e*x, MU 2", -1, 2),
                                ("c - e*x, MU 3", -1, 3)):
-        settings = model.Settings(lms_sign=lms_sign, lms_mu=mu)
+        settings = model.Settings(num_taps=arguments.num_taps, lms_sign=lms_sign, lms_mu=mu)
         coefficients = settings.reset_coefficients()
         coefficients[settings.main_tap] = 333
         settings.coefficients = coefficients
@@ -112,15 +114,15 @@ def study_lms(arguments):
         print("%-22s %s   bit errors in the second half: %d" % ("", errors, wrong))
 
     print()
-    print("Capture from c4 = 333 at SNR %.1f dB over seeds %d..%d (pairs %d)"
-          % (arguments.snr[0], arguments.capture_seeds[0], arguments.capture_seeds[-1],
+    print("Capture from c%d = 333 at SNR %.1f dB over seeds %d..%d (pairs %d)"
+          % (main, arguments.snr[0], arguments.capture_seeds[0], arguments.capture_seeds[-1],
              arguments.capture_pairs))
     print("%-10s %-10s %s" % ("plateau", "locked", "bit errors per seed"))
     for amplitude in (64.0, 72.0, 80.0):
         counts = []
         for seed in arguments.capture_seeds:
             samples, bits = channel_run(seed, arguments.capture_pairs, arguments.snr[0], amplitude)
-            settings = model.Settings()
+            settings = model.Settings(num_taps=arguments.num_taps)
             coefficients = settings.reset_coefficients()
             coefficients[settings.main_tap] = 333
             settings.coefficients = coefficients
@@ -139,7 +141,10 @@ def main():
     parser.add_argument("--pairs", type=int, default=20000)
     parser.add_argument("--capture-seeds", type=int, nargs="+", default=list(range(301, 313)))
     parser.add_argument("--capture-pairs", type=int, default=3000)
+    parser.add_argument("--num-taps", type=int, default=None,
+                        help="FIR length (default: the NUM_TAPS default of the top)")
     arguments = parser.parse_args()
+    arguments.num_taps = arguments.num_taps or built_num_taps()
     if arguments.study == "early":
         return study_early(arguments)
     return study_lms(arguments)
