@@ -62,7 +62,7 @@
   "platform": "sky130hd",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/clarence_rdc_func.sdc", "constraints/clarence_rdc_shift.sdc"]
+    "sdc": ["constraints/clarence_rdc_flow.sdc"]
   },
   "goal": {"figure": "bench_channel_mbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
