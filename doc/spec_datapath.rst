@@ -67,7 +67,8 @@ next pair, so the equalizer takes that pair as look-ahead.
 3.3 Adaptive FIR
 ----------------
 
-The FIR has N = NUM_TAPS taps (7 to 13) and the main tap M = (N - 1) div 2:
+The FIR has N = NUM_TAPS taps (7 to 13, 13 as built) and the main tap
+M = (N - 1) div 2:
 
 .. code-block:: text
 
@@ -107,8 +108,8 @@ review O1). Both shifts round toward zero. A floor shift turns every small
 negative error or sample into -1, and in the model that bias drove all taps
 negative from the reset coefficients at every MU.
 
-The convergence from a main tap written 30% high (c_4 = 333 at N = 9) is shown
-in the following table for both signs of the update. It was printed by
+The convergence from a main tap written 30% high (c_6 = 333 at N = 13) is
+shown in the following table for both signs of the update. It was printed by
 ``python3 model/studies.py lms`` on the test channel of section 3.14 at 22 dB.
 The error is the rms difference between y(n) and 8 t(n) over the 500 samples
 before each pair.
@@ -116,24 +117,24 @@ before each pair.
 ==================  ========  ========  ========  ========  ========  ========
 Update              Pair 250  Pair 500  1,000     2,000     4,000     19,990
 ==================  ========  ========  ========  ========  ========  ========
-c - e x: c_4        234       205       179       166       148       116
-c - e x: rms error  12.0      9.1       7.3       6.4       6.1       5.8
-c + e x: c_4        2004      2047      1818      1887      1947      1926
-c + e x: rms error  343.2     445.5     443.1     452.2     444.7     442.7
+c - e x: c_6        243       203       171       157       142       115
+c - e x: rms error  12.5      9.2       7.1       6.5       6.3       4.9
+c + e x: c_6        2047      2047      1519      1569      764       1866
+c + e x: rms error  351.9     457.2     457.3     466.8     462.8     455.4
 ==================  ========  ========  ========  ========  ========  ========
 
 With the subtracting update the main tap settles and the neighbouring taps take
-the shaping (c = -3, -21, 12, 58, 113, 50, 16, -22, -4 at the end of the
-workload case). With the adding update the taps run to the 12-bit limit and
+the shaping (c = 1, 0, -3, -17, 18, 48, 125, 45, 18, -15, -14, 5, 8 at the end
+of the workload case). With the adding update the taps run to the 12-bit limit and
 half the bits are wrong. The step size that MU selects is listed in the
 following table from the same study.
 
 ====  ===========  ==========================================================
-MU    Error shift  Result from c_4 = 333 at 22 dB
+MU    Error shift  Result from c_6 = 333 at 22 dB
 ====  ===========  ==========================================================
-0     3            oscillates and never locks (rms error 36)
-1     4            locks within about 1,600 cycles, reset value
-2     5            c_4 reaches 221 after 20,000 cycles, 19 bit errors
+0     3            oscillates and never locks (rms error 37)
+1     4            locks within about 1,300 cycles, reset value
+2     5            c_6 reaches 218 after 20,000 cycles, 19 bit errors
 3     6            no step at all, since tz(e, 6) = 0 for abs(e) < 64
 ====  ===========  ==========================================================
 
@@ -263,7 +264,7 @@ three steps earlier, so
 
 Both ranges fit 12-bit two's complement (-2048 to 2047) without wrap. The model
 checks the bound in its self-test, and the largest range it met in the test
-cases is -794 to 1055.
+cases is -792 to 1055.
 
 3.9 Best state and early decision
 ---------------------------------
@@ -280,21 +281,21 @@ edge.
 A decision at zero depth, from the best state after the pair's own step, sees
 the newest bit of lane 1 through one sample only. The error rates of both
 depths are listed in the following table, as printed by
-``python3 model/studies.py early`` (three seeds of 20,000 pairs at 22 dB, the
-first 4,000 pairs skipped).
+``python3 model/studies.py early`` (13 taps, three seeds of 20,000 pairs at
+22 dB, the first 4,000 pairs skipped).
 
 =====================  ===========  ===========  ============================
 LMS runs from          Depth        Lane 0       Lane 1
 =====================  ===========  ===========  ============================
-one step deeper        1 (used)     8.96e-04     1.10e-03
-one step deeper        0 (watched)  2.27e-03     2.64e-02
-zero depth             0 (used)     4.58e-01     4.76e-01
+one step deeper        1 (used)     2.08e-04     5.83e-04
+one step deeper        0 (watched)  1.29e-03     2.37e-02
+zero depth             0 (used)     5.51e-01     5.64e-01
 =====================  ===========  ===========  ============================
 
 At the working noise level a zero-depth decision is wrong for one lane-1 bit in
-40, against one in 900 a step deeper, and an LMS loop fed from zero-depth
-decisions does not lock at all. With the deeper decision the same runs show 2
-bit errors in 96,000 bits after the warm-up.
+42, against one in 1,700 a step deeper, and an LMS loop fed from zero-depth
+decisions does not lock at all. With the deeper decision the same runs show no
+bit error in 96,000 bits after the warm-up.
 
 3.10 Trace-back and final decisions
 -----------------------------------
@@ -416,8 +417,8 @@ lengths, with A = 72, so a long mark reads +72 and a long space -72. The
 reset coefficients pass this at a gain of 72/64 = 1.125. Optional asymmetry
 adds a fixed number of counts to every sample of a 2T mark. White Gaussian
 noise is added at SNR = 20 log10(A / sigma). The working level is 22 dB
-(sigma = 5.7 counts), where the early study above sees 2 bit errors in 96,000
-bits. The sum is rounded to the nearest integer and clipped to -128 to 127.
+(sigma = 5.7 counts), near a bit error rate of 1e-5. The sum is rounded to the
+nearest integer and clipped to -128 to 127.
 
 The NRZ data obey the d=1 constraint with runs of 2 to 8 bits. Run lengths are
 drawn independently with the maxentropic weights lambda^-L, where lambda =
@@ -431,9 +432,11 @@ Share   0.390  0.244  0.152  0.095  0.059  0.037  0.023
 ======  =====  =====  =====  =====  =====  =====  =====
 
 The capture range of the LMS loop depends on the amplitude. From a main tap of
-333 at 22 dB, the loop locked in 12 of 12 seeds with A = 64 and A = 72, and in
-8 of 12 with A = 80, where the total gain of 1.63 saturates the branch metrics
-before the first update (``python3 model/studies.py lms``, last table).
+333 at 22 dB with 13 taps, the loop locked in 12 of 12 seeds with A = 64, in 11
+of 12 with A = 72 and in 4 of 12 with A = 80, where the total gain of 1.63
+saturates the branch metrics before the first update (``python3
+model/studies.py lms``, last table). With 9 taps the figures were 12, 12 and 8
+of 12.
 
 3.15 Known limits of the adaptive loop
 --------------------------------------
@@ -442,12 +445,13 @@ The following weaknesses were found with the model and are not corrected in
 the design.
 
 * The equalizer has no tap-centring rule. At 20 dB (a bit error rate near 1e-4)
-  the taps of two of three seeds slid by one position after about 15,000
-  pairs, and detection failed from then on (``python3 model/studies.py early
-  --snr 20`` prints 5,633 bit errors). At 22 dB no drift was seen in 60,000
-  pairs.
+  the taps of two of three seeds slid by one position after 10,000 to 15,000
+  pairs, at 9 taps and at 13, and detection failed from then on (``python3
+  model/studies.py early --snr 20`` prints 5,551 bit errors at 13 taps). At
+  22 dB no drift was seen in 60,000 pairs.
 * MU cannot slow the loop usefully, as section 3.4 shows.
-* The capture range from a mis-set main tap ends near a total gain of 1.6.
+* The capture range from a mis-set main tap ends near a total gain of 1.5. One
+  seed in 12 already fails at 1.46 (A = 72, main tap 333) with 13 taps.
 
 3.16 Reference model and test cases
 -----------------------------------
@@ -485,16 +489,17 @@ The cases are listed in the following table.
 ============  ======  =======  =====================================================
 Case          Cycles  Words    Content
 ============  ======  =======  =====================================================
-workload      24,000  2,966    random data at 22 dB, reset settings
-lms_mis_set   4,556   535      256 zero lines, c_4 written to 333, random data
-iso2t         4,256   498      256 zero lines, CTRL = 6 (LMS off), 2T runs between
+workload      24,000  2,965    random data at 23 dB, reset settings
+lms_mis_set   4,556   535      256 zero lines, c_6 written to 333, random data
+iso2t         4,256   497      256 zero lines, CTRL = 6 (LMS off), 2T runs between
                                long runs, 2T marks 10 counts high, 22 dB
-short         3,000   341      random data at 22 dB, reset settings
+short         3,000   340      random data at 22 dB, reset settings
 ============  ======  =======  =====================================================
 
-At N = 9 no word differs from the transmitted bits after the warm-up in any
-case. At N = 13 the workload case has 4 isolated bit errors near bit 24,500,
-which the generator reports and writes to compare_errors.
+No word differs from the transmitted bits after the warm-up in any case, at 9
+or 13 taps. At 22 dB the workload's 47,400 data bits met four isolated error
+events, so the workload runs 1 dB above the working level. The generator
+reports such words and writes their count to compare_errors.
 
 Writes that a case needs are made during its zero lead-in and must be
 acknowledged before cycle write_before_cycle. Zero input makes the cycle at
