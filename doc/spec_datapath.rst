@@ -448,7 +448,7 @@ the design.
   the taps of two of three seeds slid by one position after 10,000 to 15,000
   pairs, at 9 taps and at 13, and detection failed from then on (``python3
   model/studies.py early --snr 20`` prints 5,551 bit errors at 13 taps). At
-  22 dB no drift was seen in 60,000 pairs.
+  22 dB no drift was seen in 60,000 pairs of one 9-tap run.
 * MU cannot slow the loop usefully, as section 3.4 shows.
 * The capture range from a mis-set main tap ends near a total gain of 1.5. One
   seed in 12 already fails at 1.46 (A = 72, main tap 333) with 13 taps.
