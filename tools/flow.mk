@@ -7,6 +7,15 @@ PNR_EXE  ?= /usr/local/bin/laypnr
 PNR       = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# bound stays well inside the 0.5 ns that port registers may lie from the
+# mean arrival. It keeps about 270 ps of the bound back for routing, so a
+# bound of 0.15 ns stretched ch_clk's tree from 2.4 to 3.5 ns.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.30
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 # run_synthesis OUT_DIR: the netlist, reports and the stages that guide the
