@@ -25,6 +25,7 @@ KIT_REF      = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIB_SS  = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_NAME    = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_LEF     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME).lef
 FLOW_SDC     = constraints/clarence_rdc_flow.sdc
 SDC_FILES    = $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl field.tcl pins.tcl scan_replace.tcl macros.tcl tapcell.tcl face_registers.tcl pdn.tcl)
@@ -37,12 +38,15 @@ RTL ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".jo
 SYNTH_DONT_USE = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile $(ORFS_VARS) print-DONT_USE_CELLS 2>/dev/null | head -1 | sed 's/^DONT_USE_CELLS: //')
 
 include tools/flow.mk
+include tools/checks.mk
 
 ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
-            RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
+            RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+            CTS_ARGS='$(PNR_CTS_ARGS)'
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
 .PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency timing picture sweep sweep-one clean FORCE
+.PHONY: reset-x scan-shift utilization hold-share port-skew
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -59,8 +63,8 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk,$(NUM_TAPS) $(RTL)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk,))
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk,))
-$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk,))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk,$(PNR_CTS_ARGS)))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk flow/global_route.tcl flow/padding.tcl,))
 $(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk,))
 
 # ------------------------------------------------------------------------------
@@ -73,6 +77,13 @@ $(SRAM_LIB): $(KIT_REF)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	grep -v 'max_transition *: *0.04 *;' $< > $@
 
+# The SRAM LEF states no gate area, so antenna checks and repair would see
+# nothing on the nets into the macro. The copy gives every input pin 0.06 um2.
+$(SRAM_LEF): $(KIT_REF)/sky130_sram_macros/lef/$(SRAM_NAME).lef
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $@)
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -81,7 +92,7 @@ $(SYNTH_DIR)/clarence_rdc.v: $(STAMPS)/synth.sha $(SRAM_LIB)
 	@test -n "$(RTL)" || { echo "no RTL sources"; exit 1; }
 	$(call run_synthesis,$(SYNTH_DIR))
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/clarence_rdc.v
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/clarence_rdc.v $(SRAM_LEF)
 	mkdir -p $(RESULTS)
 	cp $< $(RESULTS)/1_2_yosys.v
 	echo "source $(RDC_ROOT)/$(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
@@ -164,8 +175,56 @@ sweep: $(SRAM_LIB)
 sweep-one:
 	$(call run_synthesis,$(BUILD)/sweep/taps_$(NUM_TAPS))
 
-signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/clarence_rdc.toml
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+CHAIN_REPORT = $(RESULTS)/scan_chains.rpt
+CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SIGNOFF_OUT  = build/signoff/clarence_rdc
+
+# Four-state reset check on the RTL, the synthesized netlist and, once it
+# exists, the final one.
+reset-x: $(SYNTH_DIR)/clarence_rdc.v
+	scripts/reset_x_check.sh
+	scripts/reset_x_check.sh $(SYNTH_DIR)/clarence_rdc.v
+	if [ -f $(RESULTS)/6_final.v ]; then scripts/reset_x_check.sh $(RESULTS)/6_final.v; fi
+
+scan-shift: $(RESULTS)/3_place.v
+	scripts/scan_shift.sh $(RESULTS)/3_place.v $(CHAIN_REPORT)
+	if [ -f $(RESULTS)/6_final.v ]; then scripts/scan_shift.sh $(RESULTS)/6_final.v $(CHAIN_REPORT); fi
+
+utilization: $(RESULTS)/2_floorplan.odb
+	DB=$(RESULTS)/2_floorplan.odb $(CHECK_PNR) scripts/utilization.tcl
+
+hold-share: $(RESULTS)/3_place.odb
+	for stage in 3_place 5_route 6_final; do \
+	    test -f $(RESULTS)/$$stage.odb || continue; \
+	    DB=$(RESULTS)/$$stage.odb $(CHECK_PNR) scripts/hold_share.tcl || exit 1; \
+	done
+
+# Placed with estimated wires, and routed with the sign-off extraction of
+# each corner once it exists. Scan ports are judged in mode shift.
+port-skew: $(RESULTS)/3_place.odb
+	for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode DB=$(RESULTS)/3_place.odb $(CHECK_PNR) scripts/port_skew.tcl || exit 1; \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
+	    test -f $(RESULTS)/6_final.odb -a -f $$spef || continue; \
+	    CORNER=$$corner MODE=$$mode DB=$(RESULTS)/6_final.odb SPEF=$$spef $(CHECK_PNR) scripts/port_skew.tcl || exit 1; \
+	done; done
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every stage is rebuilt whose inputs changed, then the sign-off command and
+# the project's own checks run. Each runs even when an earlier one failed,
+# and the target fails if any did.
+signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	status=0; \
+	signoff run signoff/clarence_rdc.toml || status=1; \
+	for check in reset-x scan-shift utilization hold-share port-skew; do \
+	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Front end's adaptation latency test
 latency:
