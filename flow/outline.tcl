@@ -51,9 +51,11 @@ set logic_area [expr {$cell_area + $scan_extra}]
 set core_area  [expr {($logic_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
 set tap_area   [expr {$tap_share * ($core_area - $macro_area)}]
 
+# The die, not the core, carries the 1.3 shape, since the outline is the die.
 set width  [expr {sqrt($core_area / $aspect)}]
 set width  [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($aspect * $width / $row_height) * $row_height}]
+set height [expr {$aspect * ($width + 2 * $margin_x) - 2 * $margin_y}]
+set height [expr {round($height / $row_height) * $row_height}]
 
 # ------------------------------------------------------------------------------
 # Derivation
@@ -64,7 +66,8 @@ puts [format "  scan twins of %6d  %+12.0f um2" $flop_count $scan_extra]
 puts [format "  macros                %12.0f um2" $macro_area]
 puts [format "  taps (%.2f%% of rows)  %12.0f um2" [expr {100 * $tap_share}] $tap_area]
 puts [format "  core at %.0f%%          %12.0f um2" [expr {100 * $utilization}] $core_area]
-puts [format "  core %.2f x %.2f um, height %.3f times width" $width $height [expr {$height / $width}]]
+puts [format "  core %.2f x %.2f um, die height %.4f times width" $width $height \
+    [expr {($height + 2 * $margin_y) / ($width + 2 * $margin_x)}]]
 
 set core_box [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set die_box  [list 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
