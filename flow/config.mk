@@ -17,7 +17,7 @@ export VERILOG_FILES   = $(RDC_ROOT)/build/flow/synth/clarence_rdc.v
 export SDC_FILE        = $(RDC_ROOT)/constraints/clarence_rdc_flow.sdc
 export RDC_SDC         = $(SDC_FILE)
 
-export ADDITIONAL_LEFS = $(KIT_REF)/sky130_sram_macros/lef/$(SRAM).lef
+export ADDITIONAL_LEFS = $(RDC_KIT)/$(SRAM).lef
 export ADDITIONAL_GDS  = $(KIT_REF)/sky130_sram_macros/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(RDC_KIT)/$(SRAM)_TT_1p8V_25C.lib
 
@@ -46,7 +46,7 @@ export PDN_TCL             = $(RDC_ROOT)/flow/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RDC_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL          = $(RDC_ROOT)/flow/padding.tcl
 export PRE_CTS_TCL                   = $(RDC_ROOT)/flow/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL          = $(RDC_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(RDC_ROOT)/flow/global_route.tcl
 
 # Cells cover about a fifth of the free core, so a moderate density keeps the
 # ACS and branch-metric logic together instead of spreading it over the core.
@@ -59,6 +59,7 @@ export GPL_TIMING_DRIVEN                  ?= 1
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
+# The tree's arguments, with its skew bound, come from the Makefile.
 export HOLD_SLACK_MARGIN      = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(RDC_ROOT)/flow/post_cts.tcl

@@ -6,7 +6,7 @@
 # Field settings
 # ------------------------------------------------------------------------------
 set ::field_sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
-set ::field_face_channel  40.0
+set ::field_face_channel  60.0
 set ::field_side_channel  20.0
 set ::field_ecc_channel   100.0
 set ::field_gcell         6.9
@@ -22,6 +22,10 @@ set ::field_columns {
     east {u_survivor_bank1 u_survivor_bank2 u_survivor_bank3}
 }
 
+# Face channels are 60 um, above the plan's 40 um least: at 40 um the read
+# nets leaving history_bank0's face overflowed global routing at the
+# channel's west mouth by one track.
+
 # Mirrored about the x axis, every bank has its read port (dout1) on its south
 # face and its write port (din0) on its north face.
 set ::field_orient MX
@@ -32,6 +36,9 @@ set ::field_orient MX
 # Returns a dict of um values: each bank's lower left corner, the ECC channel's
 # x range and the field's bottom edge. Top edges sit 0.8 um above the 6.9 um
 # routing grid, where stacked SRAMs routed without overflow at their mouths.
+# Side edges facing the ECC channel follow the same rule, so that the gcell
+# column at each edge loses only 0.8 um to the macro. With the west column's
+# east edge 5 um into a gcell, global routing overflowed beside it.
 proc field_geometry {block} {
     set tech [[$block getDb] getTech]
     set unit [$tech getDbUnitsPerMicron]
@@ -45,10 +52,15 @@ proc field_geometry {block} {
     set height [expr {[$master getHeight] / double($unit)}]
 
     set site_width 0.46
+    set grid $::field_gcell
+    set offset $::field_top_offset
     set east_x [expr {$core_x1 - $::field_side_channel - $width}]
+    set east_x [expr {floor(($east_x + $offset) / $grid) * $grid - $offset}]
     set east_x [expr {$core_x0 + floor(($east_x - $core_x0) / $site_width) * $site_width}]
-    set west_x [expr {$east_x - $::field_ecc_channel - $width}]
-    set west_x [expr {$core_x0 + floor(($west_x - $core_x0) / $site_width) * $site_width}]
+    set west_x1 [expr {$east_x - $::field_ecc_channel}]
+    set west_x1 [expr {floor(($west_x1 - $offset) / $grid) * $grid + $offset}]
+    set west_x [expr {$west_x1 - $width}]
+    set west_x [expr {$core_x0 + round(($west_x - $core_x0) / $site_width) * $site_width}]
 
     set geometry [dict create width $width height $height]
     dict set geometry ecc_x0 [expr {$west_x + $width}]

@@ -58,13 +58,19 @@ place_column $east_pins $die_x1 [expr {[dict get $field bottom] / 2}] $side_pitc
 # North and south edges: ECC pass-through along the channel between the columns
 # ------------------------------------------------------------------------------
 # Each ecc_s pin stands straight below its ecc_n pin, so that every bit runs
-# down the channel on its own track.
+# down the channel on its own track. The pins spread over the channel less
+# 5 um on each side: packed on adjacent tracks, 145 bits filled the central
+# gcells and global routing overflowed there.
 set ecc_bits [concat valid [bus be 16] [bus data 128]]
-set span [expr {[llength $ecc_bits] * $met2_pitch}]
-set center [expr {([dict get $field ecc_x0] + [dict get $field ecc_x1]) / 2}]
-set x [expr {round(($center - $span / 2 - $met2_offset) / $met2_pitch) * $met2_pitch + $met2_offset}]
+set ecc_margin 5.0
+set ecc_x0 [expr {[dict get $field ecc_x0] + $ecc_margin}]
+set ecc_x1 [expr {[dict get $field ecc_x1] - $ecc_margin}]
+set spacing [expr {($ecc_x1 - $ecc_x0) / ([llength $ecc_bits] - 1)}]
+set index 0
 foreach bit $ecc_bits {
+    set x [expr {$ecc_x0 + $index * $spacing}]
+    set x [expr {round(($x - $met2_offset) / $met2_pitch) * $met2_pitch + $met2_offset}]
     place_pin -pin_name ecc_n_$bit -layer met2 -location [list $x $die_y1] -pin_size {0.28 0.8} -force_to_die_boundary
     place_pin -pin_name ecc_s_$bit -layer met2 -location [list $x 0] -pin_size {0.28 0.8} -force_to_die_boundary
-    set x [expr {$x + $met2_pitch}]
+    incr index
 }
