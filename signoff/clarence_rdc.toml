@@ -16,8 +16,11 @@ gds   = "build/flow/orfs/results/sky130hd/clarence_rdc/base/6_final.gds"
 # ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
+# The layout is made with a run-time copy of the SRAM LEF that gives every
+# input pin a gate area, so that antenna repair protects the nets into it.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell
 # meets; these pins are held to the constraints' max transition instead.
