@@ -448,7 +448,9 @@ the design.
   the taps of two of three seeds slid by one position after 10,000 to 15,000
   pairs, at 9 taps and at 13, and detection failed from then on (``python3
   model/studies.py early --snr 20`` prints 5,551 bit errors at 13 taps). At
-  22 dB no drift was seen in 60,000 pairs of one 9-tap run.
+  22 dB one run of 60,000 pairs each at 9 and 13 taps had no bit error after the
+  warm-up, but at 13 taps the main tap still moved from 127 to 104 as its
+  neighbours grew, so the drift is slow there rather than absent.
 * MU cannot slow the loop usefully, as section 3.4 shows.
 * The capture range from a mis-set main tap ends near a total gain of 1.5. One
   seed in 12 already fails at 1.46 (A = 72, main tap 333) with 13 taps.
