@@ -54,6 +54,7 @@ module rdc_cmd_decoder #(
     localparam logic [3:0] STATUS_READ_ONLY  = 4'd3;
     localparam logic [3:0] STATUS_CH_RESET   = 4'd4;
 
+    localparam logic [1:0] CFG_NONE = 2'd0;
     localparam logic [1:0] CFG_COEF = 2'd1;
     localparam logic [1:0] CFG_REF  = 2'd2;
 
@@ -296,7 +297,16 @@ module rdc_cmd_decoder #(
     assign write_clip   = write_held & (address == 8'h02);
     assign write_step   = write_held & (address == 8'h03);
 
-    assign cfg_kind  = at_coef ? CFG_COEF : CFG_REF;
+    // A held-register write sends the whole held set and no ch register
+    always_comb begin
+        if (at_coef) begin
+            cfg_kind = CFG_COEF;
+        end else if (at_ref) begin
+            cfg_kind = CFG_REF;
+        end else begin
+            cfg_kind = CFG_NONE;
+        end
+    end
     assign cfg_index = address[3:0];
     assign cfg_data  = data_word[11:0];
 
