@@ -102,3 +102,54 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+# Detected words, configuration and read-back, as the specification's
+# crossing table lists them.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.drop_toggle",
+          "u_cfg_xfer.request", "u_cfg_xfer.acknowledge",
+          "u_readback.request", "u_readback.acknowledge"]
+reason = "Gray-coded FIFO pointers, the drop toggle and the handshake toggles, each through a 2-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_word[*].stored"]
+to     = ["u_output_arbiter.det_data"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.held_ctrl", "u_regs.held_clip", "u_regs.held_mu", "u_regs.held_train_shift",
+          "u_cfg_xfer.op_kind", "u_cfg_xfer.op_index", "u_cfg_xfer.op_data"]
+reason = "held register set and host write, taken by ch_clk on the synchronized request toggle and held until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_readback.op_kind", "u_readback.op_index", "u_readback.holding"]
+reason = "read-back request held until the synchronized request toggle takes it, and the holding register read on the synchronized acknowledge"
+
+# Resets. Mode shift holds the resets released and bypasses the
+# synchronizers, so these entries hold in mode func.
+[[crossing]]
+scheme = "reset"
+from   = ["ch_rst_n"]
+to     = ["u_reset_ctrl.u_ch_reset_sync.chain"]
+modes  = ["func"]
+reason = "ch_rst_n asserts asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["sys_rst_n"]
+to     = ["u_reset_ctrl.u_sys_reset_sync.sync_stage1"]
+modes  = ["func"]
+reason = "sys_rst_n is asserted and released through its 2-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_ch_reset_sync.chain[4]", "u_reset_ctrl.sys_held_n"]
+modes  = ["func"]
+reason = "each internal reset reaches the other domain only through that domain's reset status synchronizer and the FIFO and handshake reset synchronizers"
