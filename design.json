@@ -42,7 +42,7 @@
     "files": ["tb/clarence_rdc_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
