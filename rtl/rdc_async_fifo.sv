@@ -31,6 +31,7 @@ module rdc_async_fifo #(
     logic [4:0] wr_gray;
     logic [4:0] wr_binary_next;
     logic [4:0] rd_gray_at_wr;
+    logic [4:0] rd_gray;
     logic       full;
     logic       wr_accept;
     logic       drop_toggle;
@@ -94,7 +95,6 @@ module rdc_async_fifo #(
     // ------------------------------------------------------------------------
 
     logic [4:0] rd_binary;
-    logic [4:0] rd_gray;
     logic [4:0] rd_binary_next;
     logic [4:0] wr_gray_at_rd;
 

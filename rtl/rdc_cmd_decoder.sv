@@ -168,8 +168,10 @@ module rdc_cmd_decoder #(
 
         case (state)
             IDLE: begin
-                if (transfer) begin
-                    state_next = (cmd_data[15:12] == OPCODE_WRITE) ? DATA : DECODE;
+                if (transfer & (cmd_data[15:12] == OPCODE_WRITE)) begin
+                    state_next = DATA;
+                end else if (transfer) begin
+                    state_next = DECODE;
                 end
             end
 
