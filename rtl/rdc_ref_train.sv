@@ -75,13 +75,22 @@ module rdc_ref_train
         end
     end
 
+    // Bits 31:20 of a history word are unused and tied off.
+    logic [NUM_HISTORY_BANKS-1:0][2*SAMPLE_WIDTH-1:0] history_pair;
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < NUM_HISTORY_BANKS; bank++) begin
             if (history_slot[RING_WIDTH-1] == 1'(bank)) begin
                 history_wr_addr[bank] <= history_slot[MEMORY_ADDR_WIDTH-1:0];
-                history_wr_data[bank] <= MEMORY_DATA_WIDTH'({sample1, sample0});
+                history_pair[bank]    <= {sample1, sample0};
             end
             history_rd_addr[bank] <= read_slot[MEMORY_ADDR_WIDTH-1:0];
+        end
+    end
+
+    always_comb begin
+        for (int bank = 0; bank < NUM_HISTORY_BANKS; bank++) begin
+            history_wr_data[bank] = MEMORY_DATA_WIDTH'(history_pair[bank]);
         end
     end
 

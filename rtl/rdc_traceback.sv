@@ -114,13 +114,27 @@ module rdc_traceback
         end
     end
 
+    // Only the low 64 words and the 20 decision bits are used, so the
+    // unused address and data bits are tied off rather than registered.
+    logic [NUM_SURVIVOR_BANKS-1:0][POSITION_WIDTH-1:0] write_position;
+    logic [NUM_SURVIVOR_BANKS-1:0][DECISION_WIDTH-1:0] write_word;
+    logic [NUM_SURVIVOR_BANKS-1:0][POSITION_WIDTH-1:0] read_position_port;
+
     always_ff @(posedge clk) begin
         for (int bank = 0; bank < NUM_SURVIVOR_BANKS; bank++) begin
             if (write_bank == 2'(bank)) begin
-                survivor_wr_addr[bank] <= MEMORY_ADDR_WIDTH'(position);
-                survivor_wr_data[bank] <= MEMORY_DATA_WIDTH'(decision);
+                write_position[bank] <= position;
+                write_word[bank]     <= decision;
             end
-            survivor_rd_addr[bank] <= MEMORY_ADDR_WIDTH'(read_address);
+            read_position_port[bank] <= read_address;
+        end
+    end
+
+    always_comb begin
+        for (int bank = 0; bank < NUM_SURVIVOR_BANKS; bank++) begin
+            survivor_wr_addr[bank] = MEMORY_ADDR_WIDTH'(write_position[bank]);
+            survivor_wr_data[bank] = MEMORY_DATA_WIDTH'(write_word[bank]);
+            survivor_rd_addr[bank] = MEMORY_ADDR_WIDTH'(read_position_port[bank]);
         end
     end
 
