@@ -154,6 +154,8 @@ module rdc_ref_train
         logic signed [LEVEL_WIDTH-1:0]  level;
         logic signed [LEVEL_WIDTH:0]    error0;
         logic signed [LEVEL_WIDTH:0]    error1;
+        logic signed [LEVEL_WIDTH:0]    bias0;
+        logic signed [LEVEL_WIDTH:0]    bias1;
         logic signed [LEVEL_WIDTH:0]    shifted0;
         logic signed [LEVEL_WIDTH:0]    shifted1;
         logic signed [LEVEL_WIDTH:0]    step0;
@@ -165,13 +167,18 @@ module rdc_ref_train
         assign hit0      = window_valid && window0 == pattern_bits(pattern);
         assign hit1      = window_valid && window1 == pattern_bits(pattern);
         assign write_hit = ref_wr_en && ref_wr_index == 4'(pattern);
-        assign enable    = write_hit || (train_en && (hit0 || hit1));
+        // Open during reset as well, so the ideal level loads at a clock edge
+        assign enable    = write_hit || (train_en && (hit0 || hit1)) || !rst_n;
 
         // Both increments come from the same old level and are added.
         assign error0   = (LEVEL_WIDTH+1)'(train_sample0) - (LEVEL_WIDTH+1)'(level);
         assign error1   = (LEVEL_WIDTH+1)'(train_sample1) - (LEVEL_WIDTH+1)'(level);
-        assign shifted0 = error0 >>> (3 + train_shift);
-        assign shifted1 = error1 >>> (3 + train_shift);
+        // The shift rounds toward zero, because a floor shift settles every
+        // level half a step low.
+        assign bias0    = error0[LEVEL_WIDTH] ? (LEVEL_WIDTH+1)'((1 << (3 + train_shift)) - 1) : '0;
+        assign bias1    = error1[LEVEL_WIDTH] ? (LEVEL_WIDTH+1)'((1 << (3 + train_shift)) - 1) : '0;
+        assign shifted0 = (error0 + bias0) >>> (3 + train_shift);
+        assign shifted1 = (error1 + bias1) >>> (3 + train_shift);
         assign step0    = hit0 ? shifted0 : '0;
         assign step1    = hit1 ? shifted1 : '0;
         assign sum      = (LEVEL_WIDTH+2)'(level) + (LEVEL_WIDTH+2)'(step0) + (LEVEL_WIDTH+2)'(step1);
