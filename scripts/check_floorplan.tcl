@@ -129,7 +129,7 @@ if {[dict exists $box u_history_bank0] && [dict exists $box u_survivor_bank1]} {
     if {$west_x0 - $core_x0 < $side_channel} { lappend faults "west side channel" }
     if {$west_x1 > $east_x0} { lappend faults "history banks not in the west column" }
 }
-verdict sram_channels [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "channels of 40 um at the faces, 20 um at the sides, 100 um for ECC"}]
+verdict sram_channels [expr {![llength $faults]}] [expr {[llength $faults] ? [join $faults ", "] : "channels of at least 40 um at the faces, 20 um at the sides, 100 um for ECC"}]
 
 # ------------------------------------------------------------------------------
 # Keep-outs and face registers
