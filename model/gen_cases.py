@@ -37,6 +37,10 @@ class Case:
     warmup_lines: int = 0
     main_tap_write: int = None
     ctrl: int = 7
+    clip: int = 24
+    lms_mu: int = 1
+    train_shift: int = 1
+    amplitude: float = 72.0
 
 
 CASES = [
@@ -46,6 +50,10 @@ CASES = [
     Case("iso2t", seed=103, data_lines=3700, lead_lines=256, asymmetry=10.0, runs="iso2t",
          warmup_lines=1500, ctrl=6),
     Case("short", seed=104, data_lines=2700, warmup_lines=1500),
+    Case("settings", seed=105, data_lines=3700, lead_lines=256, warmup_lines=1500,
+         clip=39, lms_mu=2, train_shift=2, amplitude=80.0),
+    Case("noisy", seed=106, data_lines=3700, lead_lines=256, snr_db=19.0, warmup_lines=1500,
+         ctrl=5),
 ]
 
 # host writes must be acknowledged this many lines before the data starts
@@ -80,7 +88,7 @@ def stimulus(case):
     rng = np.random.default_rng(case.seed)
     runs = iso2t_runs() if case.runs == "iso2t" else None
     bits = channel.rll_bits(2 * case.data_lines, rng, runs)
-    link = channel.Channel(snr_db=case.snr_db, asymmetry=case.asymmetry)
+    link = channel.Channel(snr_db=case.snr_db, asymmetry=case.asymmetry, amplitude=case.amplitude)
     samples = channel.read_signal(bits, link, rng)
     lead = [0] * (2 * case.lead_lines)
     tail = [0] * (2 * TAIL_LINES)
@@ -91,7 +99,8 @@ def stimulus(case):
 
 def settings_for(case, num_taps):
     settings = model.Settings(num_taps=num_taps, lms_en=bool(case.ctrl & 1),
-                              train_en=bool(case.ctrl & 2), slicer_en=bool(case.ctrl & 4))
+                              train_en=bool(case.ctrl & 2), slicer_en=bool(case.ctrl & 4),
+                              clip=case.clip, lms_mu=case.lms_mu, train_shift=case.train_shift)
     if case.main_tap_write:
         coefficients = settings.reset_coefficients()
         coefficients[settings.main_tap] = case.main_tap_write
