@@ -11,6 +11,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 NUM_TAPS     ?= 13
 FLOW_THREADS ?= 6
+SIGNOFF_CORES ?= 8
 
 BUILD    := build/flow
 STAMPS   := $(BUILD)/stamps
@@ -220,7 +221,7 @@ port-skew: $(RESULTS)/3_place.odb
 # and the target fails if any did.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
-	signoff run signoff/clarence_rdc.toml || status=1; \
+	signoff run signoff/clarence_rdc.toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in reset-x scan-shift utilization hold-share port-skew; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
