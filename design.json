@@ -53,7 +53,9 @@
       "+test=sys_reset",
       "+test=ecc",
       "+test=adapt",
-      "+test=iso2t"
+      "+test=iso2t",
+      "+test=settings",
+      "+test=noisy"
     ]
   },
   "spec": "doc/specification.rst",
