@@ -51,3 +51,21 @@ measured in that run.
      -
      -
      -
+   * - `R04 <r04-layout-13taps.rst>`_ (run 6)
+     - 13
+     - GDS
+     - +0.67 (flow)
+     - 0
+     - +0.15 (flow)
+     - 0
+     - 0
+     - 332,270
+   * - `R05 <r05-first-signoff.rst>`_ (S2)
+     - 13
+     - sign-off
+     - +1.224 / see record
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 332,249
