@@ -15,18 +15,46 @@ passes north to south through two sys_clk stages. The block is one flat level,
 
 ## Status
 
-STATUS_TEXT
+The block is not signed off yet. The last whole sign-off run (R05, S2) passed
+every check but three: mutants (23 of 30 caught over all modules, 85% needed),
+the run record (no `runs/signoff.csv` yet) and the bench's stale open-item rows,
+which are now removed. Figures below come from that run, on the RTL of commit
+21d3cd7 and the layout of R05.
 
 ## Targets and results
 
 The following table compares the targets with the measured results. Each
 figure names the run that made it (records in `runs/`).
 
-TARGET_TABLE
+| Item | Target | Result | Run |
+|---|---|---|---|
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | setup slack +1.224 ns at ss_100C_1v60 (func) | R05 |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | met in the same run (worst of both clocks above) | R05 |
+| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R05 |
+| Hold | 50 ps uncertainty, every corner | +0.140 ns at ff_n40C_1v95 | R05 |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R05 |
+| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R05 |
+| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.299), 45.49% routed | R05 |
+| Layers | signals met1 to met4 | met1 to met4, no signal on met5 | R05 |
+| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R05 |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R05 |
+| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7, 9) | latency test |
+| ACS recursion | one cycle | one cycle, in the worst setup slack above | R05 |
+| DRC, LVS | clean | 0 markers, pass | R05 |
+| Coverage | 90% lines and branches | 97.5%, 95.4% | R05 |
+| Mutants | 85% all, 70% control | 76.7%, 90% | R05 |
 
 ## Open items
 
-OPEN_TEXT
+- Mutants: 23 of 30 caught over all modules, against 26. The survivors are
+  being answered with better tests (new cases settings and noisy).
+- The run record (`runs/signoff.csv`) is written by the next whole run.
+- The block is about 28,000 cells at the largest NUM_TAPS, against the
+  planned 40,000 (R02). Nothing was added to reach the planned size.
+- SRAM timing and power rest on the macros' typical-only view, with a 10%
+  derate, so those figures are estimates.
+- The block is flat, so flat timing across a hierarchy does not apply.
+- The ECO for the late kit update has not been started.
 
 ## Building and testing
 
