@@ -54,8 +54,10 @@ all: gds
 # Input hashes
 # ------------------------------------------------------------------------------
 # stamp NAME, FILES, WORDS: the hash of the files' content and the words.
+# A stamp that hashes an earlier stamp waits for it, so that a fresh build
+# hashes each stage once.
 define stamp
-$(STAMPS)/$(1).sha: FORCE
+$(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(2))
 	@mkdir -p $$(@D)
 	@{ cat $(2) /dev/null; echo "$(3)"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
