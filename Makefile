@@ -233,16 +233,22 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 latency:
 	bash tests/unit/latency.sh
 
-# The landing checks: sources and bench, the flow through placement with its
-# own checks, the equivalence of the placed netlist and the early sign-off.
+# The landing checks: sources, bench, mutants and coverage, the flow through
+# placement with its own checks, the equivalence of the placed netlist and the
+# early sign-off. The function checks run beside the flow, since neither needs
+# the other's results, and their report is printed when both have ended.
+CI_FUNCTION = build/signoff/function
 ci:
-	signoff run signoff/clarence_rdc.toml --only lock,design,bench
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-constraints
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory latency
+	mkdir -p $(BUILD)
+	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
+	    -j $(SIGNOFF_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	status=0; \
+	for target in place check-constraints check-floorplan early equiv latency; do \
+	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
+	done; \
+	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
+	cat $(BUILD)/ci_function.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -207,19 +207,28 @@ mode sets scan_en = 1 and runs both clocks at 40 ns.
 -----------
 
 The outline follows from 45% utilization of cells, taps and macros over the
-core, as the sign-off placement figures count it, with the height 1.3 times the
-width. The plan's estimate is derived in the following table. The figures
-measured at the first synthesis and at RTL freeze are recorded in ``runs/``.
+core, as the sign-off placement figures count it, with the die's height 1.3
+times its width. It was derived from the scan-inserted netlist plus taps and
+fixed at RTL freeze. The derivation at NUM_TAPS = 13 is given in the following
+table, as the floorplan script prints it.
 
-=====================================  ==============
-Item                                   Area
-=====================================  ==============
-Six macros, 479.78 um x 397.5 um each  1.144 mm2
-Standard cells before scan             about 0.44 mm2
-Scan flip-flops and taps               about 0.06 mm2
-Core at 45%                            about 3.65 mm2
-Outline (W x 1.3 W)                    1675 um x 2180 um
-=====================================  ==============
+=====================================  ==========================
+Item                                   Area or size
+=====================================  ==========================
+Standard cells before scan             286,295 um2
+Scan flip-flops (4,280 swapped)        +26,855 um2
+Six macros, 479.78 um x 397.5 um each  1,144,275 um2
+Taps (1.64% of the free rows)          35,713 um2
+Core at 45%                            3,318,082 um2
+Core                                   1598.04 um x 2080.80 um
+Die (frozen)                           1618.28 um x 2102.56 um
+=====================================  ==========================
+
+The die's height is 1.2993 times its width, the nearest that the row height
+and site width allow. The plan had estimated 1675 um x 2180 um for about
+40,000 cells. The block came to about 28,000 cells (R01, R02 in ``runs/``), so
+the outline is smaller. The outline is fixed in the flow's configuration and is
+not derived again, so an ECO keeps it.
 
 7.2 Macro field and channels
 ----------------------------
@@ -237,6 +246,24 @@ and south faces and 20 um elsewhere. Along each face with data pins, two cell
 rows next to the macro hold that macro's capture and write registers, and the
 rest of the channel is kept free of cells by placement blockages. The capture
 registers then lie within 20 um of the dout pins.
+
+The field as built is listed in the following table. Each bank is mirrored
+about the x axis (MX), so the read port (dout1) faces south and the write port
+(din0) north. The face channels were widened to 60 um because at 40 um the
+read nets of u_history_bank0 overflowed global routing at the channel's mouth
+(R04 in ``runs/``).
+
+===========  ==========================================================
+Column       Banks, north to south
+===========  ==========================================================
+west         u_history_bank0, u_history_bank1, u_survivor_bank0
+east         u_survivor_bank1, u_survivor_bank2, u_survivor_bank3
+===========  ==========================================================
+
+The macro edges that face the ECC channel stand 0.8 um past the 6.9 um
+global-routing grid, and the met5 straps are offset to stay clear of every
+macro face, because a met4 strap that ended just above a din0 pin let the
+router reach that pin inside the macro's obstruction.
 
 The datapath core, from the equalizer to the best state and the reference
 training, is placed west of the field, next to the ADC pins. Trace-back, the

@@ -32,6 +32,11 @@ export FAST_LIB_FILES = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# Outline frozen at RTL freeze. outline.tcl derived it from the scan-inserted
+# netlist plus taps at 45% utilization, height 1.3 times width, and now only
+# prints the utilization that the fixed outline gives.
+export DIE_AREA            = 0 0 1618.28 2102.56
+export CORE_AREA           = 10.12 10.88 1608.16 2091.68
 export PRE_FLOORPLAN_TCL   = $(RDC_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL       = $(RDC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(RDC_ROOT)/flow/scan_replace.tcl
