@@ -34,7 +34,7 @@ been run yet.
      - high
      - The update subtracts the product: c(i) = c(i) - trunc(e) * trunc(x).
        Only the error term is taken from the adaptive PR equalizer paper.
-     - COVER_O1
+     - Bench run adapt (c_6 written to 333, read back into the model's band). Model study ``studies.py lms``. Front-end LMS unit test with a flipped sign.
    * - O2
      - A lane-1 decision taken at zero depth has been seen by one sample only,
        so about one lane-1 bit in ten is wrong at the working noise level and
@@ -44,7 +44,7 @@ been run yet.
        after the next step and the decisions of both steps. The errors against
        the nine ideal levels are computed ahead, so the coefficient update stays
        at edge 14.
-     - COVER_O2
+     - Model study ``studies.py early`` (lane-1 level errors 2.37e-2 at zero depth, 5.83e-4 one step deeper). Every bench run matches the model. Latency test: 15 cycles at 13 taps.
    * - O3
      - On the PR(1,2,2,2,1) FIR output an isolated 2T mark has the ideal
        samples 0 and 0, so a 2T run found there is placed right only about half
@@ -52,28 +52,28 @@ been run yet.
      - medium
      - The RLL slicer finds 2T runs from the limit-equalizer output, where 2T
        marks cross zero, delayed to align with the FIR output.
-     - COVER_O3
+     - Bench run iso2t (2T marks with noise and asymmetry, exact words).
    * - O4
      - Read as clip then boost, a clip level of 16 maps a 4T plateau of +90
        and a 3T peak of +60 both to 16, so long-mark amplitude is lost.
      - medium
      - The limit equalizer adds the boost of the clipped samples to the
        unclipped centre sample, saturated to 8 bits.
-     - COVER_O4
+     - Front-end limit-equalizer unit test (4T plateau of 90 stays 90 at clip 16). Bench run workload.
    * - O5
      - With the ECC data stages enabled by their input valid, bus data that
        changes in an idle cycle is not repeated.
      - low
      - ecc_s_valid repeats ecc_n_valid exactly. Data and byte enables repeat
        valid beats and hold between beats, as the interface document states.
-     - COVER_O5
+     - Bench run ecc, and the ECC monitor in every run (data changing in idle cycles).
    * - L1
      - A sys reset in mid-traffic clears both ECC valid stages, so beats in
        flight and beats offered during the reset are lost although the ECC
        controller is not in reset.
      - high
      - The two ECC stages take no reset from this block and run every cycle.
-     - COVER_L1
+     - Bench runs ecc (sys resets in bursts at four phases) and sys_reset.
    * - L2
      - With both FIFO pointers at 9 and a ch reset, the read side can see a
        cleared or half-changed Gray pointer and count 23 or 6 words. A one-cycle
@@ -82,7 +82,7 @@ been run yet.
      - One FIFO reset is asserted in both domains when either internal reset
        asserts and released by each side's synchronizer. Internal resets are
        stretched to three periods of the other clock.
-     - COVER_L2
+     - Bench runs ch_reset, ch_reset_short (one-period and 3 ns resets, one with the FIFO full) and sys_reset. Control FIFO unit test.
    * - L3
      - A ch reset between a configuration request and its acknowledge leaves
        the toggles unequal, so a write reported as failed is applied later, and
@@ -91,7 +91,7 @@ been run yet.
      - Both toggles of each handshake and their synchronizers clear from the
        shared reset. After either reset the sys side sends the whole held set
        once before it accepts a command that needs the ch domain.
-     - COVER_L3
+     - Bench runs ch_reset (write cut between request and acknowledge, eight trials) and sys_reset. Control command unit test.
    * - L4
      - After a ch reset, training reads history words written before the reset
        and the packer sends words decoded from stale survivors. In a
@@ -101,7 +101,7 @@ been run yet.
        derived from counters that restart with the reset. Training and the
        packer act only on valid entries, and the levels restart from the ideal
        levels.
-     - COVER_L4
+     - Four-state reset check on RTL, synthesized and final netlists. Bench restarts over memories that hold the previous stream. Gate simulation from random and all-ones starts (sign-off R05).
    * - L5
      - sys_rst_n falling 4 ns before an edge clears det_valid and cmd_ready
        2 ns later, inside the neighbours' budgets, so a transfer can be
@@ -109,7 +109,7 @@ been run yet.
      - medium
      - sys_rst_n is asserted and released through its synchronizer. The
        interface document gives the edge from which no transfer occurs.
-     - COVER_L5
+     - Bench run sys_reset (six phases) and every sys reset of every run.
    * - B1
      - dout1 lies on the north face. With the whole channel blocked, each read
        net runs 161 to 355 um to a register, 29 to 63 fF against the macro's
@@ -118,7 +118,7 @@ been run yet.
      - Two cell rows along each data face hold that macro's capture and write
        registers within 20 um of its pins. The blockage covers the rest of the
        channel.
-     - COVER_B1
+     - Floorplan check capture_registers (120 read loads within 20 um). Sign-off electrical check (R05).
    * - B2
      - Replacing a dlygate4sd3 (0.37 ns at ff) with buf_1 cells takes six
        instances, so 240 swaps use up the ECO's 3% change budget, and the 8%
@@ -128,7 +128,7 @@ been run yet.
        buffer is added only where a miss remains. The frozen design keeps its
        hold cells under 4% of cell area, and every run counts the instances
        the update bans.
-     - COVER_B2
+     - Hold-cell share script on every layout (0.09%, R05), counting the instances the update bans (9).
    * - B3
      - Two 8x12 products and a partial sum in one stage take about 12.4 ns of
        cell delay at ss_100C_1v60, and the latency table had no spare edge.
@@ -136,7 +136,7 @@ been run yet.
      - Clip and boost share one stage (edge 3), products are registered in
        carry-save form (edge 4) and the transposed add follows (edge 5). The
        latency stays at 14 edges, 15 at 11 and 13 taps.
-     - COVER_B3
+     - Sign-off setup slack +1.224 ns at ss (R05). Latency test at 7, 9 and 13 taps.
    * - B4
      - Add, compare, select and a subtraction of the reference state's new
        metric take about 10.9 ns at ss with 14-bit metrics, and 13.3 ns with
@@ -145,10 +145,10 @@ been run yet.
      - The reference state's registered metric is subtracted as a fourth
        carry-save row, branch metrics saturate to 8 bits, and the metric width
        is derived in the specification.
-     - COVER_B4
+     - ACS unit test of the 1530 metric bound. Sign-off setup slack at ss (R05).
    * - B5
      - Sizing the outline from pre-scan, tap-free cell area gives 46.5%
        utilization rather than 45%.
      - low
      - The outline is sized from the scan-inserted netlist plus taps.
-     - COVER_B5
+     - Outline derived from the scan-inserted netlist plus taps (specification section 7.1), utilization 45.49% routed (R05).
