@@ -211,7 +211,8 @@ port-skew: $(RESULTS)/3_place.odb
 	for corner in $(CORNER_NAMES); do for mode in func shift; do \
 	    CORNER=$$corner MODE=$$mode DB=$(RESULTS)/3_place.odb $(CHECK_PNR) scripts/port_skew.tcl || exit 1; \
 	    spef=$(SIGNOFF_OUT)/parasitics/$$corner.spef; \
-	    test -f $(RESULTS)/6_final.odb -a -f $$spef || continue; \
+	    test -f $(RESULTS)/6_final.odb || continue; \
+	    test -f $$spef || { echo "port-skew: no $$spef, so the routed check cannot run"; exit 1; }; \
 	    CORNER=$$corner MODE=$$mode DB=$(RESULTS)/6_final.odb SPEF=$$spef $(CHECK_PNR) scripts/port_skew.tcl || exit 1; \
 	done; done
 
