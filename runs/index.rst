@@ -63,7 +63,16 @@ measured in that run.
    * - `R05 <r05-first-signoff.rst>`_ (S2)
      - 13
      - sign-off
-     - +1.224 / see record
+     - +1.224 (worst of both)
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 332,249
+   * - `R06 <r06-frozen-signoff.rst>`_
+     - 13
+     - sign-off
+     - +1.224 (worst of both)
      - 0
      - +0.140
      - 0

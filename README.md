@@ -15,11 +15,16 @@ passes north to south through two sys_clk stages. The block is one flat level,
 
 ## Status
 
-The block is not signed off yet. The last whole sign-off run (R05, S2) passed
-every check but three: mutants (23 of 30 caught over all modules, 85% needed),
-the run record (no `runs/signoff.csv` yet) and the bench's stale open-item rows,
-which are now removed. Figures below come from that run, on the RTL of commit
-21d3cd7 and the layout of R05.
+RTL freeze: the RTL of commit 21d3cd7 is frozen, with NUM_TAPS = 13 and the
+outline fixed at 1618.28 um x 2102.56 um. From then on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The block is not signed off. The last whole sign-off run (R06, on the frozen
+RTL and outline, started at commit ce982c6) passed 28 checks and failed one,
+the mutant check (25 of 30 mutants caught over all modules, against 26). That
+miss is listed in `tb/pending`, and the run's main figures are recorded in
+`runs/signoff.csv`. The project's own checks (four-state reset, scan shift,
+utilization, hold-cell share) passed on the same layout.
 
 ## Targets and results
 
@@ -28,33 +33,41 @@ figure names the run that made it (records in `runs/`).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | setup slack +1.224 ns at ss_100C_1v60 (func) | R05 |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | met in the same run (worst of both clocks above) | R05 |
-| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R05 |
-| Hold | 50 ps uncertainty, every corner | +0.140 ns at ff_n40C_1v95 | R05 |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R05 |
-| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R05 |
-| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.299), 45.49% routed | R05 |
-| Layers | signals met1 to met4 | met1 to met4, no signal on met5 | R05 |
-| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R05 |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R05 |
-| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7, 9) | latency test |
-| ACS recursion | one cycle | one cycle, in the worst setup slack above | R05 |
-| DRC, LVS | clean | 0 markers, pass | R05 |
-| Coverage | 90% lines and branches | 97.5%, 95.4% | R05 |
-| Mutants | 85% all, 70% control | 76.7%, 90% | R05 |
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +1.224 ns at ss_100C_1v60 (func, both clocks) | R06 |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R06 |
+| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R06 |
+| Hold | 50 ps uncertainty, every corner | +0.140 ns worst, at ff_n40C_1v95 | R06 |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R06 |
+| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R06 |
+| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.49% routed | R06 |
+| Layers | signals met1 to met4 | met1 to met4 only | R06 |
+| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R06 |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R06 |
+| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9) | latency test |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06 |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | R06 |
+| Coverage | 90% lines and branches | 97.5%, 95.4% | R06 |
+| Mutants | 85% all, 70% control | 83.3%, 95% | R06 |
+| Late kit update | no banned instance after the ECO | 9 banned instances in the frozen layout | R06 |
 
 ## Open items
 
-- Mutants: 23 of 30 caught over all modules, against 26. The survivors are
-  being answered with better tests (new cases settings and noisy).
-- The run record (`runs/signoff.csv`) is written by the next whole run.
+- Mutants: 25 of 30 caught over all modules, against 26. Two survivors flip
+  only the lowest bit of a path metric, one moves a register to the falling
+  edge, one lies beyond the branch-metric saturation and one removes a reset
+  that the reset's own clock edges cover (R06). They stay listed until a test
+  reaches them.
+- The ECO for the late kit update has not been started. The frozen layout
+  holds 9 instances that the update bans.
 - The block is about 28,000 cells at the largest NUM_TAPS, against the
   planned 40,000 (R02). Nothing was added to reach the planned size.
 - SRAM timing and power rest on the macros' typical-only view, with a 10%
-  derate, so those figures are estimates.
+  derate on timing, so those figures are estimates.
+- Metal density was not checked and no metal fill was added.
+- The hand-off timing models are written from the functional constraints,
+  which hold the input drivers, and the hand-off SPEF comes from the flow's
+  own extraction rules at every corner.
 - The block is flat, so flat timing across a hierarchy does not apply.
-- The ECO for the late kit update has not been started.
 
 ## Building and testing
 
@@ -62,8 +75,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through placement with the project's constraint and floorplan checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks
+beside the flow through placement with the project's constraint and floorplan checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed DEF and the adaptation-latency unit test.
 
