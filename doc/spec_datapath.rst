@@ -498,13 +498,16 @@ iso2t         4,256   497      256 zero lines, CTRL = 6 (LMS off), 2T runs betwe
 short         3,000   340      random data at 22 dB, reset settings
 settings      4,256   497      256 zero lines, CLIP = 39, lms_mu = 2,
                                train_shift = 2, amplitude 80, 22 dB
-noisy         4,256   497      256 zero lines, CTRL = 5 (training off), 19 dB
+noisy         4,256   497      256 zero lines, CTRL = 5 (training off), 16 dB,
+                               the loop out of lock
 ============  ======  =======  =====================================================
 
 No word differs from the transmitted bits after the warm-up in any case but
-noisy, at 9 or 13 taps. The noisy case runs 3 dB below the working level, and
-35 of its words differ from the transmitted bits, as its compare_errors
-states. At 22 dB the workload's 47,400 data bits met four isolated error
+noisy, at 9 or 13 taps. The noisy case runs 6 dB below the working level,
+where the adaptive loop loses lock and 275 of its words differ from the
+transmitted bits, as its compare_errors states. It holds the RTL to the model
+bit for bit in a regime where a one-count difference in any metric grows into
+different words. At 22 dB the workload's 47,400 data bits met four isolated error
 events, so the workload runs 1 dB above the working level. The generator
 reports such words and writes their count to compare_errors.
 

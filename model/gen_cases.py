@@ -52,7 +52,7 @@ CASES = [
     Case("short", seed=104, data_lines=2700, warmup_lines=1500),
     Case("settings", seed=105, data_lines=3700, lead_lines=256, warmup_lines=1500,
          clip=39, lms_mu=2, train_shift=2, amplitude=80.0),
-    Case("noisy", seed=106, data_lines=3700, lead_lines=256, snr_db=19.0, warmup_lines=1500,
+    Case("noisy", seed=106, data_lines=3700, lead_lines=256, snr_db=16.0, warmup_lines=1500,
          ctrl=5),
 ]
 
