@@ -78,3 +78,12 @@ measured in that run.
      - 0
      - 0
      - 332,249
+   * - `R07 <r07-signoff-pass.rst>`_
+     - 13
+     - sign-off pass
+     - +1.224 (worst of both)
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 332,249

@@ -19,12 +19,12 @@ RTL freeze: the RTL of commit 21d3cd7 is frozen, with NUM_TAPS = 13 and the
 outline fixed at 1618.28 um x 2102.56 um. From then on an RTL change needs a
 reason from a report, a review or a failing test.
 
-The block is not signed off. The last whole sign-off run (R06, on the frozen
-RTL and outline, started at commit ce982c6) passed 28 checks and failed one,
-the mutant check (25 of 30 mutants caught over all modules, against 26). That
-miss is listed in `tb/pending`, and the run's main figures are recorded in
-`runs/signoff.csv`. The project's own checks (four-state reset, scan shift,
-utilization, hold-cell share) passed on the same layout.
+The frozen design is signed off. The whole sign-off run R07 (commit b30905b,
+layout of the frozen outline) ended `SIGNOFF PASS clarence_rdc: 29 passed`,
+in both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the
+project's own checks (four-state reset, scan shift, utilization, hold-cell
+share, port-register skew) passed on the same layout. Its main figures are in
+`runs/signoff.csv`. The ECO for the late kit update is not started.
 
 ## Targets and results
 
@@ -33,32 +33,30 @@ figure names the run that made it (records in `runs/`).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +1.224 ns at ss_100C_1v60 (func, both clocks) | R06 |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R06 |
-| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R06 |
-| Hold | 50 ps uncertainty, every corner | +0.140 ns worst, at ff_n40C_1v95 | R06 |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R06 |
-| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R06 |
-| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.49% routed | R06 |
-| Layers | signals met1 to met4 | met1 to met4 only | R06 |
-| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R06 |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R06 |
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +1.224 ns at ss_100C_1v60 (func, both clocks) | R07 |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R07 |
+| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R07 |
+| Hold | 50 ps uncertainty, every corner | +0.140 ns worst, at ff_n40C_1v95 | R07 |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R07 |
+| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R07 |
+| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.49% routed | R07 |
+| Layers | signals met1 to met4 | met1 to met4 only | R07 |
+| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R07 |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R07 |
 | Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9) | latency test |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | R06 |
-| Coverage | 90% lines and branches | 97.5%, 95.4% | R06 |
-| Mutants | 85% all, 70% control | 83.3%, 95% | R06 |
-| Late kit update | no banned instance after the ECO | 9 banned instances in the frozen layout | R06 |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06, R07 |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | R07 |
+| Coverage | 90% lines and branches | 97.5%, 95.4% | R07 |
+| Mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | R07 |
+| Late kit update | no banned instance after the ECO | ECO not started; 9 banned instances in the frozen layout | R06 |
 
 ## Open items
 
-- Mutants: 25 of 30 caught over all modules, against 26. Two survivors flip
-  only the lowest bit of a path metric, one moves a register to the falling
-  edge, one lies beyond the branch-metric saturation and one removes a reset
-  that the reset's own clock edges cover (R06). They stay listed until a test
-  reaches them.
 - The ECO for the late kit update has not been started. The frozen layout
   holds 9 instances that the update bans.
+- Four mutants over all modules and one in control logic survive (R07). Each
+  changes nothing that a port shows in any case run so far, and the record
+  gives the reason for each.
 - The block is about 28,000 cells at the largest NUM_TAPS, against the
   planned 40,000 (R02). Nothing was added to reach the planned size.
 - SRAM timing and power rest on the macros' typical-only view, with a 10%
@@ -67,6 +65,9 @@ figure names the run that made it (records in `runs/`).
 - The hand-off timing models are written from the functional constraints,
   which hold the input drivers, and the hand-off SPEF comes from the flow's
   own extraction rules at every corner.
+- The top-level bench does not exercise OVERFLOW saturation, a host write in
+  the exact cycle of an adaptation update, or scan mode (the scan shift check
+  covers the chains).
 - The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
