@@ -43,6 +43,7 @@ module clarence_rdc #(
     logic ch_int_rst_n;
     logic sys_int_rst_n;
     logic xfer_ch_rst_n;
+    logic fifo_ch_rst_n;
     logic xfer_sys_rst_n;
     logic ch_up;
 
@@ -55,6 +56,7 @@ module clarence_rdc #(
         .ch_int_rst_n   (ch_int_rst_n),
         .sys_int_rst_n  (sys_int_rst_n),
         .xfer_ch_rst_n  (xfer_ch_rst_n),
+        .fifo_ch_rst_n  (fifo_ch_rst_n),
         .xfer_sys_rst_n (xfer_sys_rst_n),
         .ch_up          (ch_up)
     );
@@ -305,7 +307,7 @@ module clarence_rdc #(
         .WIDTH (16)
     ) u_fifo (
         .wr_clk         (ch_clk),
-        .wr_rst_n       (xfer_ch_rst_n),
+        .wr_rst_n       (fifo_ch_rst_n),
         .scan_en        (scan_en),
         .wr_valid       (word_valid),
         .wr_data        (word),

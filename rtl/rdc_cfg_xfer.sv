@@ -49,6 +49,7 @@ module rdc_cfg_xfer (
     logic        acknowledge;
     logic        ack_at_sys;
     logic        ack_seen;
+    logic        answer;
     logic        start;
     logic [1:0]  op_kind;
     logic [3:0]  op_index;
@@ -63,8 +64,8 @@ module rdc_cfg_xfer (
         .q     (ack_at_sys)
     );
 
-    assign done  = ack_at_sys ^ ack_seen;
-    assign start = ~busy & (send | dirty);
+    assign answer = ack_at_sys ^ ack_seen;
+    assign start  = ~busy & (send | dirty);
 
     // dirty resets to 1 so that the whole set is sent once after every reset
     always_ff @(posedge sys_clk or negedge sys_rst_n) begin
@@ -72,12 +73,14 @@ module rdc_cfg_xfer (
             request  <= 1'b0;
             ack_seen <= 1'b0;
             busy     <= 1'b0;
+            done     <= 1'b0;
             dirty    <= 1'b1;
             op_kind  <= KIND_NONE;
             op_index <= 4'd0;
             op_data  <= 12'd0;
         end else begin
             ack_seen <= ack_at_sys;
+            done     <= answer;
             if (start) begin
                 request  <= ~request;
                 busy     <= 1'b1;
@@ -85,7 +88,7 @@ module rdc_cfg_xfer (
                 op_kind  <= send ? send_kind : KIND_NONE;
                 op_index <= send_index;
                 op_data  <= send_data;
-            end else if (done) begin
+            end else if (answer) begin
                 busy <= 1'b0;
             end
         end

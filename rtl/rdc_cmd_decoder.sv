@@ -53,6 +53,7 @@ module rdc_cmd_decoder #(
     localparam logic [3:0] STATUS_ADDRESS    = 4'd2;
     localparam logic [3:0] STATUS_READ_ONLY  = 4'd3;
     localparam logic [3:0] STATUS_CH_RESET   = 4'd4;
+    localparam logic [3:0] STATUS_CH_TIMEOUT = 4'd5;
 
     localparam logic [1:0] CFG_NONE = 2'd0;
     localparam logic [1:0] CFG_COEF = 2'd1;
@@ -147,6 +148,10 @@ module rdc_cmd_decoder #(
     // ------------------------------------------------------------------------
 
     logic       ch_ready;
+    logic       waiting;
+    logic       timeout;
+    logic       stalled;
+    logic [7:0] wait_count;
     logic       write_held;
     logic       finish;
     logic [3:0] finish_status;
@@ -155,6 +160,27 @@ module rdc_cmd_decoder #(
 
     // ch commands wait for the held set to be in place after a reset
     assign ch_ready = ch_up & ~cfg_busy & ~cfg_dirty & ~rb_busy;
+
+    // A handshake that has not answered after 256 cycles of waiting ends its
+    // command with status 5, because ch_clk can stop with ch_rst_n high. The
+    // request stays posted, and ch commands are refused until it answers.
+    assign waiting = (state == WAIT_HELD) | (state == WAIT_CH) |
+                     (state == WAIT_CFG) | (state == WAIT_READ);
+    assign timeout = (wait_count == 8'hFF);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wait_count <= 8'd0;
+            stalled    <= 1'b0;
+        end else begin
+            wait_count <= waiting ? wait_count + 8'd1 : 8'd0;
+            if (finish & (finish_status == STATUS_CH_TIMEOUT)) begin
+                stalled <= 1'b1;
+            end else if (!cfg_busy & !rb_busy) begin
+                stalled <= 1'b0;
+            end
+        end
+    end
 
     always_comb begin
         state_next     = state;
@@ -205,6 +231,9 @@ module rdc_cmd_decoder #(
                     end else begin
                         finish = 1'b1;
                     end
+                end else if (ch_up & (stalled | timeout)) begin
+                    finish        = 1'b1;
+                    finish_status = STATUS_CH_TIMEOUT;
                 end
             end
 
@@ -218,27 +247,37 @@ module rdc_cmd_decoder #(
                 end else if (ch_ready) begin
                     rb_start   = 1'b1;
                     state_next = WAIT_READ;
+                end else if (stalled | timeout) begin
+                    finish        = 1'b1;
+                    finish_status = STATUS_CH_TIMEOUT;
                 end
             end
 
-            // A ch reset clears both ends of the handshake, so no answer
-            // comes. ch_up falls long before a restarted transfer could
-            // answer, because the ch reset is stretched to five cycles.
+            // A ch reset ends the wait with status 4 even in the cycle that
+            // an answer arrives. The ch end of the handshake clears at once,
+            // and its toggle can look like an answer. That answer passes one
+            // register more than ch_up, so it never arrives first.
             WAIT_CFG: begin
-                if (cfg_done) begin
-                    finish = 1'b1;
-                end else if (!ch_up) begin
+                if (!ch_up) begin
                     finish        = 1'b1;
                     finish_status = at_held ? STATUS_OK : STATUS_CH_RESET;
+                end else if (cfg_done) begin
+                    finish = 1'b1;
+                end else if (timeout) begin
+                    finish        = 1'b1;
+                    finish_status = STATUS_CH_TIMEOUT;
                 end
             end
 
             WAIT_READ: begin
-                if (rb_done) begin
-                    finish = 1'b1;
-                end else if (!ch_up) begin
+                if (!ch_up) begin
                     finish        = 1'b1;
                     finish_status = STATUS_CH_RESET;
+                end else if (rb_done) begin
+                    finish = 1'b1;
+                end else if (timeout) begin
+                    finish        = 1'b1;
+                    finish_status = STATUS_CH_TIMEOUT;
                 end
             end
 

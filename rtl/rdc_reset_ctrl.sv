@@ -11,6 +11,7 @@ module rdc_reset_ctrl (
     output logic ch_int_rst_n,
     output logic sys_int_rst_n,
     output logic xfer_ch_rst_n,
+    output logic fifo_ch_rst_n,
     output logic xfer_sys_rst_n,
     output logic ch_up
 );
@@ -19,10 +20,12 @@ module rdc_reset_ctrl (
     // ch domain
     // ------------------------------------------------------------------------
 
-    // Five stages stretch even a glitch on ch_rst_n to 66.7 ns, which three
-    // sys_clk edges always sample.
+    // Eight stages hold even a glitch on ch_rst_n for seven periods
+    // (93.3 ns). That outlasts the four sys_clk edges after which the shared
+    // reset below has asserted, so the ch ends of the handshakes are never
+    // released in between.
     rdc_reset_sync #(
-        .STAGES (5)
+        .STAGES (8)
     ) u_ch_reset_sync (
         .clk       (ch_clk),
         .raw_rst_n (ch_rst_n),
@@ -59,32 +62,6 @@ module rdc_reset_ctrl (
     assign sys_int_rst_n = sys_held_n | scan_mode;
 
     // ------------------------------------------------------------------------
-    // FIFO and handshake reset
-    // ------------------------------------------------------------------------
-
-    logic xfer_raw_rst_n;
-
-    assign xfer_raw_rst_n = ch_int_rst_n & sys_int_rst_n;
-
-    rdc_reset_sync #(
-        .STAGES (2)
-    ) u_xfer_ch_reset_sync (
-        .clk       (ch_clk),
-        .raw_rst_n (xfer_raw_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n     (xfer_ch_rst_n)
-    );
-
-    rdc_reset_sync #(
-        .STAGES (2)
-    ) u_xfer_sys_reset_sync (
-        .clk       (sys_clk),
-        .raw_rst_n (xfer_raw_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n     (xfer_sys_rst_n)
-    );
-
-    // ------------------------------------------------------------------------
     // ch reset state seen from sys
     // ------------------------------------------------------------------------
 
@@ -95,6 +72,51 @@ module rdc_reset_ctrl (
         .rst_n (sys_int_rst_n),
         .d     (ch_int_rst_n),
         .q     (ch_up)
+    );
+
+    // ------------------------------------------------------------------------
+    // FIFO and handshake reset
+    // ------------------------------------------------------------------------
+
+    // The shared reset starts from a sys_clk register one edge behind ch_up.
+    // The sys side therefore clears only at sys_clk edges, and the command
+    // logic sees a ch reset before the handshake toggles are cleared.
+    logic xfer_held_n;
+
+    always_ff @(posedge sys_clk or negedge sys_int_rst_n) begin
+        if (!sys_int_rst_n) begin
+            xfer_held_n <= 1'b0;
+        end else begin
+            xfer_held_n <= ch_up;
+        end
+    end
+
+    assign xfer_sys_rst_n = xfer_held_n | scan_mode;
+
+    // The ch ends of the handshakes also clear at once on a ch reset, so that
+    // nothing is captured from registers in reset.
+    logic xfer_ch_raw_rst_n;
+
+    assign xfer_ch_raw_rst_n = ch_int_rst_n & xfer_held_n;
+
+    rdc_reset_sync #(
+        .STAGES (2)
+    ) u_xfer_ch_reset_sync (
+        .clk       (ch_clk),
+        .raw_rst_n (xfer_ch_raw_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n     (xfer_ch_rst_n)
+    );
+
+    // The FIFO write side waits for the shared reset. Clearing its pointer
+    // earlier would let the read side see a pointer jump before it is reset.
+    rdc_reset_sync #(
+        .STAGES (2)
+    ) u_fifo_ch_reset_sync (
+        .clk       (ch_clk),
+        .raw_rst_n (xfer_held_n),
+        .scan_mode (scan_mode),
+        .rst_n     (fifo_ch_rst_n)
     );
 
 endmodule

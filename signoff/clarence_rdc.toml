@@ -150,6 +150,6 @@ reason = "sys_rst_n is asserted and released through its 2-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_reset_ctrl.u_ch_reset_sync.chain[4]", "u_reset_ctrl.sys_held_n"]
+from   = ["u_reset_ctrl.u_ch_reset_sync.chain[7]", "u_reset_ctrl.xfer_held_n"]
 modes  = ["func"]
-reason = "each internal reset reaches the other domain only through that domain's reset status synchronizer and the FIFO and handshake reset synchronizers"
+reason = "the ch internal reset reaches sys only through the reset status synchronizer, and the shared FIFO and handshake reset, a sys_clk register, reaches ch only through the ch reset synchronizers of the FIFO write side and the handshakes"
