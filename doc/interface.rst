@@ -60,8 +60,10 @@ Chains 0 to 5 (scan_in[5:0], scan_out[5:0]) are clocked by ch_clk and chains 6
 and 7 by sys_clk. Their budgets apply in mode shift, with both clocks at 40 ns.
 In mode func, scan_en and scan_mode must be 0 and scan_out is not defined.
 
-ch_clk must run whenever ch_rst_n is high. It may stop while ch_rst_n is low,
-which is what the front end does while it relocks.
+ch_clk may stop while the front end relocks. The front end normally holds
+ch_rst_n low while ch_clk is stopped. A stop with ch_rst_n high loses no
+function on sys_clk, because a command that waits on the ch side ends after a
+time-out (section 5.3).
 
 3 Detected words
 ================
@@ -215,7 +217,8 @@ Word    Bits      Content
 
 The status codes are listed in the following table. Where several apply, the
 lowest code other than 0 is returned. A command with a status other than 0 has
-no effect, apart from the data word that a WRITE still consumes.
+no effect, apart from the data word that a WRITE still consumes and a transfer
+that was posted before status 5 (section 5.3).
 
 ======  ======================  =============================================
 Code    Name                    Cause
@@ -227,6 +230,10 @@ Code    Name                    Cause
 3       read-only               WRITE to a read-only register
 4       ch domain in reset      the command needs the ch domain (column Domain
                                 ch in section 6) and STATUS.ch_reset is 1
+5       ch domain not           the command waited 256 sys_clk cycles for a
+        answering               handshake with the ch side, or an earlier
+                                command did and its handshake has not yet
+                                answered (section 5.3)
 ======  ======================  =============================================
 
 Responses leave in command order, because commands execute one at a time.
@@ -247,6 +254,18 @@ may still answer with status 0, and the reset then overwrites the value.
 With ch_clk running, the response of every command is placed in the response
 register within 40 sys_clk cycles of the last word of its packet, unless the
 response register is still occupied.
+
+If ch_clk stops while ch_rst_n is high, no handshake can answer. A command that
+has waited 256 sys_clk cycles for the ch side (for the held set, a free
+handshake or an answer) then ends with status 5 and read data 0. The request
+of its handshake stays posted with its data, so a WRITE that ended so still
+takes effect if ch_clk starts again, and STATUS.config_synced stays 0 until the
+handshake answers. Until then, a command that needs the ch domain ends with
+status 5 at once, and so does a held register WRITE that finds the
+configuration transfer busy. Commands on sys registers and READs of held
+registers are not affected. A ch reset or a sys reset clears the posted
+request. A ch reset takes precedence, so a waiting command ends with status 4
+once STATUS.ch_reset reads 1.
 
 6 Registers
 ===========
@@ -319,7 +338,8 @@ answers with an acknowledge toggle. The held set does not change while a
 transfer is in flight.
 
 A WRITE to a held register waits until no transfer is in flight, updates the
-register and starts a transfer. Its response is placed after the acknowledge
+register and starts a transfer. If that wait ends with status 5 (section 5.3),
+the register keeps its value. Its response is placed after the acknowledge
 returns, so the new value is in effect in the ch domain before word 0 of the
 response appears on det_data. While STATUS.ch_reset is 1, the WRITE updates the
 held register and answers with status 0 at once, and the value takes effect
@@ -366,6 +386,8 @@ counted                                                     so OVERFLOW reads 1
 READ of OVERFLOW in the cycle that a drop is counted        returns the count before that drop
 Command that needs the ch domain while it is in reset       completes with status 4
 Held register WRITE while the ch domain is in reset         held value updated, status 0, sent after reset
+Command that needs the ch domain while ch_clk is stopped     status 5 after 256 sys_clk cycles, later ones at
+and ch_rst_n is high                                        once until the handshake answers
 FIFO full while a response waits                            response goes first, newest detected words
                                                             dropped and counted
 det_ready low                                               det word holds, FIFO fills, then drops (3.3)
@@ -394,8 +416,8 @@ E2            the sys internal reset is asserted. A transfer at E2 on any
 R0 to R3      the synchronizer and stretch stages release, ports stay idle
 R4            the sys internal reset is released
 R5            cmd_ready rises, a command word can be taken at R6
-R6            the FIFO read side leaves reset, det_valid rises at R7 at the
-              earliest
+R7            the FIFO read side and the sys ends of the handshakes leave
+              reset, det_valid rises at R8 at the earliest
 ============  ===============================================================
 
 The internal reset lasts at least three sys_clk cycles, so the ch side always
@@ -414,8 +436,8 @@ values, is sent to it once after the reset (section 7.3).
 ------------
 
 ch_rst_n asserts the ch internal reset at once, even with ch_clk stopped. It is
-released at the fifth rising edge of ch_clk that samples ch_rst_n high, so it
-lasts at least five ch_clk cycles (66.7 ns), and the sys side sees every ch
+released at the eighth rising edge of ch_clk that samples ch_rst_n high, so it
+lasts at least seven ch_clk periods (93.3 ns), and the sys side sees every ch
 reset. STATUS.ch_reset follows the ch internal reset through a two-flop
 synchronizer in sys_clk, 2 to 3 sys_clk edges late on each side.
 
@@ -424,9 +446,9 @@ reference levels, the slicer offsets and the packer. adc_data0 and adc_data1 are
 ignored while it lasts. The sys ports go on working. cmd_ready behaves normally,
 commands on sys and held registers execute, and commands that need the ch
 domain complete with status 4. The word on det_data is held until it is taken,
-and a waiting response is sent. The FIFO is emptied (section 7.3). The word
-that the output register loads in the sys_clk cycle in which the FIFO clears may
-be delivered or lost. Between the end of the reset and the held-set transfer
+and a waiting response is sent. The FIFO is emptied at the sys_clk edge after
+STATUS.ch_reset reads 1 (section 7.3). Words that the output register takes
+from it before that edge are delivered. Between the end of the reset and the held-set transfer
 the ch domain works with the reset values of CTRL, CLIP and STEP. The first
 detected word after the reset follows the rules of section 3.1.
 
@@ -434,11 +456,23 @@ detected word after the reset follows the rules of section 3.1.
 ----------------------------
 
 The FIFO pointers and the toggles of both handshakes, with their
-synchronizers, are reset together in both domains whenever either internal
-reset is asserted. The reset is asserted at once in both domains and released
-by each domain's own two-flop synchronizer, two edges after both internal
-resets are released. Words in the FIFO are then discarded, and a transfer in
-flight is abandoned on both sides.
+synchronizers, are cleared by one shared reset. It is a sys_clk register that
+asserts one edge after STATUS.ch_reset reads 1 (E3 of a sys reset), so the sys
+side of the FIFO and of the handshakes changes only at sys_clk edges. The
+register is released one edge after STATUS.ch_reset reads 0 again. The ch side
+takes it through its own two-flop reset synchronizers, which assert at once and
+release two ch_clk edges later. Words in the FIFO are then discarded, and a
+transfer in flight is abandoned on both sides.
+
+The ch ends of both handshakes are also reset at once by the ch internal
+reset, so that nothing is captured from registers in reset. Their toggles can
+then look like an answer on the sys side, but that answer arrives no earlier
+than STATUS.ch_reset, and a waiting command takes status 4 first. The FIFO
+write side waits for the shared reset, because the packer writes nothing
+during a ch reset, and a pointer cleared earlier could reach the read side
+before the read side is reset. The ch internal reset lasts at least 93.3 ns,
+longer than the four sys_clk edges (80 ns) within which the shared reset
+asserts, so the ch ends of the handshakes stay in reset without a gap.
 
 After either reset ends, the sys side sends the whole held register set to the
 ch side once. A command that needs the ch domain executes only after this

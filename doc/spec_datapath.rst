@@ -211,6 +211,12 @@ registered per cycle:
    BM(n, j) = 255                        when abs(y'(n) - r_j) >= 64
             = ((y'(n) - r_j)^2) >> 4     otherwise (at most 248)
 
+The square is scaled by 1/16 before it is saturated, so a metric saturates
+only at an error of four level steps (64), where the scaled square would be
+256. Two level steps of distance plus up to 31 counts of noise stay below
+saturation, and a path comparison can be changed by saturation only when an
+error of four steps or more occurs.
+
 3.7 Trellis
 -----------
 

@@ -153,12 +153,18 @@ end relocks, and it is released through a two-flop synchronizer. sys_rst_n is
 asserted and released through its synchronizer, because sys_clk runs freely and
 the sys ports must change only at clock edges. Each internal reset is
 stretched to cover three periods of the other clock, so a one-cycle ch reset is
-always seen by the sys side.
+always seen by the sys side. The ch internal reset is released at the eighth
+ch_clk edge and lasts at least 93.3 ns, and the sys internal reset lasts at
+least three sys_clk cycles (60 ns).
 
 A reset of one domain resets that domain's logic only. One FIFO and handshake
-reset is asserted in both domains when either internal reset asserts, and it is
-released by each domain's own synchronizer. Both FIFO pointers, both toggles of
-each handshake and their synchronizers therefore always clear together. The
+reset clears both FIFO pointers, both toggles of each handshake and their
+synchronizers. It is a sys_clk register that asserts one edge after the sys
+side sees the ch internal reset, or with the sys internal reset, so the sys
+side of every crossing changes only at sys_clk edges. The ch side takes it
+through its own reset synchronizers. The ch ends of the handshakes are also
+reset at once by the ch internal reset, and a command that waits on a
+handshake gives the ch reset priority over an answer. The
 behaviour at the ports around each reset is given in the interface document.
 
 The ECC pass-through stages take no reset from this block, because they belong
