@@ -21,6 +21,7 @@ module control_fifo_tb;
     logic ch_int_rst_n;
     logic sys_int_rst_n;
     logic xfer_ch_rst_n;
+    logic fifo_ch_rst_n;
     logic xfer_sys_rst_n;
     logic ch_up;
 
@@ -33,6 +34,7 @@ module control_fifo_tb;
         .ch_int_rst_n   (ch_int_rst_n),
         .sys_int_rst_n  (sys_int_rst_n),
         .xfer_ch_rst_n  (xfer_ch_rst_n),
+        .fifo_ch_rst_n  (fifo_ch_rst_n),
         .xfer_sys_rst_n (xfer_sys_rst_n),
         .ch_up          (ch_up)
     );
@@ -53,7 +55,7 @@ module control_fifo_tb;
         .WIDTH (16)
     ) u_fifo (
         .wr_clk         (ch_clk),
-        .wr_rst_n       (xfer_ch_rst_n),
+        .wr_rst_n       (fifo_ch_rst_n),
         .scan_en        (1'b0),
         .wr_valid       (wr_valid),
         .wr_data        (wr_data),
