@@ -74,6 +74,14 @@ module control_fifo_tb;
     int unsigned next_sequence = 1;
     int unsigned last_before_reset = 0;
     int unsigned phase_count = 0;
+    int unsigned discarded = 0;
+
+    // A word offered while the write side is in reset is discarded uncounted
+    always @(posedge ch_clk) begin
+        if (wr_valid & ~fifo_ch_rst_n) begin
+            discarded <= discarded + 1;
+        end
+    end
 
     always @(posedge ch_clk) begin
         phase_count <= (phase_count == 7) ? 0 : phase_count + 1;
@@ -130,11 +138,12 @@ module control_fifo_tb;
     task automatic drain_and_check(input string name);
         reader_enable = 1'b1;
         wait_sys(40);
-        if (missing != dropped) begin
-            $display("ERROR %s: %0d words missing, %0d counted as dropped", name, missing, dropped);
+        if (missing != dropped + discarded) begin
+            $display("ERROR %s: %0d words missing, %0d counted as dropped, %0d offered in reset", name, missing,
+                     dropped, discarded);
             errors++;
         end else begin
-            $display("%s: delivered %0d, dropped %0d", name, delivered, dropped);
+            $display("%s: delivered %0d, dropped %0d, offered in reset %0d", name, delivered, dropped, discarded);
         end
     endtask
 
@@ -161,17 +170,20 @@ module control_fifo_tb;
             errors++;
         end
 
-        // Short ch reset in mid-traffic, reader stalled so words are queued
+        // Short ch reset in mid-traffic, reader stalled so words are queued.
+        // Old words leave in order until the read side is reset, one sys_clk
+        // edge after STATUS.ch_reset rises.
         reader_enable = 1'b0;
         wait_sys(30);
         @(negedge ch_clk);
-        last_before_reset = next_sequence - 1;
-        after_reset = 1'b1;
         ch_rst_n = 1'b0;
         @(negedge ch_clk);
         ch_rst_n = 1'b1;
         reader_enable = 1'b1;
-        wait_sys(5);
+        wait (!xfer_sys_rst_n);
+        last_before_reset = next_sequence - 1;
+        after_reset = 1'b1;
+        wait_sys(1);
         if (!rd_empty) begin
             $display("ERROR ch reset: FIFO not empty during the reset");
             errors++;
@@ -185,6 +197,7 @@ module control_fifo_tb;
         end
         missing = 0;
         dropped = 0;
+        discarded = 0;
         drain_and_check("ch reset");
 
         // sys reset in mid-traffic, pop attempted from the first cycle after it
@@ -209,6 +222,7 @@ module control_fifo_tb;
         end
         missing = 0;
         dropped = 0;
+        discarded = 0;
         drain_and_check("sys reset");
 
         if (errors == 0) begin
