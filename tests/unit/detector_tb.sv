@@ -303,7 +303,13 @@ module detector_tb;
                     if (pattern >= 0) begin
                         difference = samples[2*k+lane] - model_level[pattern];
                         shift = 3 + int'(seen_train_shift);
-                        increment[pattern] = increment[pattern] + (difference >>> shift);
+
+                        // Step rounded toward zero
+                        if (difference < 0) begin
+                            increment[pattern] = increment[pattern] - ((-difference) >>> shift);
+                        end else begin
+                            increment[pattern] = increment[pattern] + (difference >>> shift);
+                        end
                         if (hit[pattern] && seen_train_en) begin
                             double_updates++;
                         end
