@@ -16,7 +16,7 @@ simulator=${1:-verilator}
 shift || true
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(detector_acs_tb:0 detector_tb:0 detector_tb:1)
+    runs=(detector_acs_tb:0 detector_tb:0 detector_tb:1 detector_tb:2)
 fi
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ module detector_tb;
 
     // CASE 0: ideal PR(1,2,2,2,1) samples, levels must stay ideal.
     // CASE 1: level-dependent offset and noise, training and host writes.
+    // CASE 2: ideal samples with noise towards a one-bit edge shift.
     parameter int CASE = 0;
 
     localparam int EARLY_DELAY  = 4;
@@ -20,6 +21,8 @@ module detector_tb;
     localparam int MAX_PAIRS    = 1600;
     localparam int IDLE_CYCLES  = 7;
     localparam int NOT_STARTED  = 1 << 30;
+    localparam int NUM_EVENTS   = 6;
+    localparam int EVENT_PAIRS  = 35;
 
     // ------------------------------------------------------------------------
     // Clock, reset and device under test
@@ -164,7 +167,134 @@ module detector_tb;
             end
             samples[n] = level;
         end
+        if (CASE == 2) begin
+            place_events();
+        end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Edge-shift events
+    // ------------------------------------------------------------------------
+
+    // Moving a run boundary by one bit changes five samples by 1, 2, 2, 2, 1
+    // level steps. Each event adds noise towards that wrong path, and every
+    // variant keeps the correct path nearer in true squared distance. Equal
+    // noise of 14 would tie, and 31 would make the wrong path the nearer one.
+    // The third variant puts 63 on the first sample, the largest error below
+    // the metric's saturation, with the paths 32 apart in squared distance.
+    // With the metric unscaled, min((y' - r)^2, 255), events 0 to 3 decode
+    // the wrong path.
+    function automatic string variant_name(input int variant);
+        case (variant)
+            0:       return "review";
+            1:       return "equal 13";
+            default: return "edge 63";
+        endcase
+    endfunction
+
+    function automatic int variant_noise(input int variant, input int i);
+        case (variant)
+            0:       return (i == 3) ? 0 : 16;
+            1:       return 13;
+            default: return (i == 0) ? 63 : (i == 4) ? 48 : 0;
+        endcase
+    endfunction
+
+    int event_boundary [NUM_EVENTS];
+    int event_checked [NUM_EVENTS];
+    int event_wrong [NUM_EVENTS];
+
+    function automatic int level_of(input logic [4:0] window);
+        return 16 * int'(level_index(window)) - 64;
+    endfunction
+
+    function automatic int design_metric(input int difference);
+        if (difference >= 64 || difference <= -64) begin
+            return 255;
+        end
+        return (difference * difference) >>> 4;
+    endfunction
+
+    function automatic int unscaled_metric(input int difference);
+        return (difference * difference > 255) ? 255 : difference * difference;
+    endfunction
+
+    // Boundary at sample m between runs of at least three bits. The later
+    // run keeps two bits when a(m) moves to the earlier one. After a run of
+    // two, another path is nearer than the correct one in the edge variant.
+    function automatic logic is_boundary(input int m);
+        logic value;
+        value = bits[m+2];
+        return bits[m-1] != value && bits[m] != value && bits[m+1] != value
+            && bits[m+3] == value && bits[m+4] == value;
+    endfunction
+
+    task automatic place_events();
+        for (int index = 0; index < NUM_EVENTS; index++) begin
+            int noise [5];
+            int m;
+            int direction;
+            int correct_square;
+            int wrong_square;
+            int correct_metric;
+            int wrong_metric;
+            int correct_unscaled;
+            int wrong_unscaled;
+            m = 2 * EVENT_PAIRS * (index + 1) + index % 2;
+            while (!is_boundary(m) && m < 2 * EVENT_PAIRS * (index + 1) + 40) begin
+                m += 2;
+            end
+            event_boundary[index] = m;
+            event_checked[index]  = 0;
+            event_wrong[index]    = 0;
+            if (!is_boundary(m)) begin
+                error($sformatf("no boundary found for event %0d", index));
+                continue;
+            end
+
+            for (int i = 0; i < 5; i++) begin
+                noise[i] = variant_noise(index / 2, i);
+            end
+            direction = bits[m+2] ? -1 : 1;
+            correct_square   = 0;
+            wrong_square     = 0;
+            correct_metric   = 0;
+            wrong_metric     = 0;
+            correct_unscaled = 0;
+            wrong_unscaled   = 0;
+            for (int i = 0; i < 5; i++) begin
+                int n;
+                int correct_level;
+                int wrong_level;
+                n = m - 2 + i;
+                correct_level = level_of(window_of(n));
+                wrong_level   = level_of(window_of(n) ^ (5'b1 << i));
+                samples[n] = correct_level + direction * noise[i];
+                correct_square   += (samples[n] - correct_level) ** 2;
+                wrong_square     += (samples[n] - wrong_level) ** 2;
+                correct_metric   += design_metric(samples[n] - correct_level);
+                wrong_metric     += design_metric(samples[n] - wrong_level);
+                correct_unscaled += unscaled_metric(samples[n] - correct_level);
+                wrong_unscaled   += unscaled_metric(samples[n] - wrong_level);
+            end
+            $display("event %0d %s noise %0d %0d %0d %0d %0d at samples %0d..%0d, boundary in lane %0d: squared distance %0d correct, %0d wrong; metric sum %0d correct, %0d wrong; unscaled sum %0d correct, %0d wrong",
+                     index, variant_name(index / 2), noise[0], noise[1], noise[2], noise[3], noise[4],
+                     m - 2, m + 2, m % 2, correct_square, wrong_square, correct_metric, wrong_metric,
+                     correct_unscaled, wrong_unscaled);
+            if (correct_square >= wrong_square || correct_metric >= wrong_metric) begin
+                error($sformatf("event %0d does not favour the correct path", index));
+            end
+        end
+    endtask
+
+    function automatic int event_of_pair(input int k);
+        for (int index = 0; index < NUM_EVENTS; index++) begin
+            if (2 * k + 1 >= event_boundary[index] - 4 && 2 * k <= event_boundary[index] + 4) begin
+                return index;
+            end
+        end
+        return -1;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Reference of the level training
@@ -180,6 +310,17 @@ module detector_tb;
         end
         for (int k = 0; k < MAX_PAIRS; k++) begin
             observed_valid[k] = 1'b0;
+        end
+    endtask
+
+    // Training moves a level only 264 pairs after a noisy sample, so every
+    // event must still meet the reset levels.
+    task automatic check_reset_levels(input int k);
+        for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+            if (model_level[pattern] != int'(ideal_level(pattern))) begin
+                error($sformatf("level %0d is %0d when pair %0d of an event passes", pattern, model_level[pattern], k));
+                break;
+            end
         end
     endtask
 
@@ -242,6 +383,7 @@ module detector_tb;
         int expected0;
         int expected1;
         logic expect_valid;
+        int event_index;
         relative = edge_count - first_edge;
 
         // Early decision
@@ -270,8 +412,15 @@ module detector_tb;
             final_checked++;
             observed_valid[k] = 1'b1;
             observed_bits[k]  = final_bits;
+            event_index = (CASE == 2) ? event_of_pair(k) : -1;
+            if (event_index >= 0) begin
+                event_checked[event_index]++;
+            end
             if (final_bits !== {bits[2*k+3], bits[2*k+2]}) begin
                 error($sformatf("final bits of pair %0d are %b, expected %b", k, final_bits, {bits[2*k+3], bits[2*k+2]}));
+                if (event_index >= 0) begin
+                    event_wrong[event_index]++;
+                end
             end
         end
 
@@ -347,6 +496,9 @@ module detector_tb;
                 first_edge = edge_count;
             end
             fed_pairs = k + 1;
+            if (CASE == 2 && 2 * k <= event_boundary[NUM_EVENTS-1] + 6) begin
+                check_reset_levels(k);
+            end
             ref_rd_index <= 4'(next_random(16));
             ref_wr_en    <= 1'b0;
             if (CASE == 1 && next_random(40) == 0) begin
@@ -382,16 +534,32 @@ module detector_tb;
         end
     endtask
 
+    task automatic report_events();
+        for (int index = 0; index < NUM_EVENTS; index++) begin
+            $display("event %0d: %0d final pairs around sample %0d checked, %0d wrong",
+                     index, event_checked[index], event_boundary[index], event_wrong[index]);
+            if (event_checked[index] < 4) begin
+                error($sformatf("event %0d was not decided", index));
+            end
+        end
+    endtask
+
     initial begin
         $display("detector_tb CASE=%0d", CASE);
         reset_model();
         start_after_reset(3);
         run_pairs(FIRST_PAIRS);
+        if (CASE == 2) begin
+            report_events();
+        end
 
         // Reset in mid-traffic: outputs are flowing and the banks hold old words
         start_after_reset(2);
         run_pairs(SECOND_PAIRS);
         @(negedge clk);
+        if (CASE == 2) begin
+            report_events();
+        end
 
         $display("early decisions checked %0d, differing %0d", early_checked, early_misses);
         $display("final pairs checked %0d", final_checked);
