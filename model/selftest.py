@@ -65,6 +65,57 @@ def test_units():
 
 
 # =============================================================================
+# Branch metric against a one-bit edge shift
+# =============================================================================
+
+# Noise towards the wrong path on the five samples, and the expected metric
+# sums of the correct and the wrong path.
+EDGE_SHIFT_CASES = [
+    ("review", (16, 16, 16, 0, 16), 64, 96),
+    ("equal 13", (13, 13, 13, 13, 13), 50, 66),
+    ("edge 63", (63, 0, 0, 0, 48), 392, 394),
+]
+
+
+def path_sums(noise, metric):
+    bits = [0] * 6 + [1] * 6
+    wrong = list(bits)
+    wrong[6] = 0
+    sums = [0, 0]
+    squares = [0, 0]
+    for i in range(5):
+        n = 4 + i
+        window = sum(bits[n - 2 + j] << (4 - j) for j in range(5))
+        wrong_window = sum(wrong[n - 2 + j] << (4 - j) for j in range(5))
+        correct_level = 8 * model.ideal_target(window)
+        wrong_level = 8 * model.ideal_target(wrong_window)
+        sample = correct_level - noise[i]
+        sums[0] += metric(sample, correct_level)
+        sums[1] += metric(sample, wrong_level)
+        squares[0] += (sample - correct_level) ** 2
+        squares[1] += (sample - wrong_level) ** 2
+    return sums, squares
+
+
+def test_edge_shift(metric=model.branch_metric):
+    for name, noise, correct, wrong in EDGE_SHIFT_CASES:
+        sums, squares = path_sums(noise, metric)
+        check("edge shift %s: correct path nearer" % name, squares[0] < squares[1],
+              "squared distance %d against %d" % tuple(squares))
+        check("edge shift %s: correct path wins" % name,
+              sums[0] < sums[1] and sums == [correct, wrong],
+              "metric sums %d against %d" % tuple(sums))
+
+    levels = sorted(set(model.IDEAL_LEVELS))
+    scaled = all(metric(level + error, level) == error * error // 16 <= 248
+                 for level in levels for error in range(-63, 64))
+    saturated = all(metric(level + error, level) == 255
+                    for level in levels for error in range(-1023, 1024) if abs(error) >= 64)
+    check("branch metric is the square over 16 below an error of 64", scaled)
+    check("branch metric is 255 from an error of 64", saturated)
+
+
+# =============================================================================
 # Noiseless ideal PR(1,2,2,2,1) input
 # =============================================================================
 
@@ -110,6 +161,7 @@ def test_channel():
 def main():
     test_trellis()
     test_units()
+    test_edge_shift()
     test_ideal_input()
     test_channel()
     failed = results.count(False)
