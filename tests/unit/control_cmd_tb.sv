@@ -17,7 +17,11 @@ module control_cmd_tb;
     logic ch_rst_n  = 1'b0;
     logic sys_rst_n = 1'b0;
 
-    always #6.6665 ch_clk = ~ch_clk;
+    // ch_clk stops low when ch_clock_on is cleared, as it does while the
+    // front end relocks
+    bit ch_clock_on = 1'b1;
+
+    always #6.6665 if (ch_clock_on | ch_clk) ch_clk = ~ch_clk;
     always #10.0   sys_clk = ~sys_clk;
 
     logic ch_int_rst_n;
@@ -63,6 +67,21 @@ module control_cmd_tb;
     logic [11:0] coefficient [NUM_TAPS];
     logic [9:0]  level [16];
 
+    realtime coef3_write_time   = -1.0;
+    logic [11:0] coef3_write_data;
+    realtime ch_reset_fall_time = -1.0;
+
+    always @(negedge ch_int_rst_n) begin
+        ch_reset_fall_time = $realtime;
+    end
+
+    always @(posedge ch_clk) begin
+        if (ch_int_rst_n & coef_wr_en & (coef_wr_index == 4'd3)) begin
+            coef3_write_time = $realtime;
+            coef3_write_data = coef_wr_data;
+        end
+    end
+
     always @(posedge ch_clk or negedge ch_int_rst_n) begin
         if (!ch_int_rst_n) begin
             for (int i = 0; i < NUM_TAPS; i++) begin
@@ -91,6 +110,15 @@ module control_cmd_tb;
     logic [15:0] word       = 16'd0;
     int unsigned word_phase = 0;
     int unsigned word_count = 1;
+
+    // A word offered while the FIFO write side is in reset is lost uncounted
+    int unsigned words_discarded = 0;
+
+    always @(posedge ch_clk) begin
+        if (word_valid & ~fifo_ch_rst_n) begin
+            words_discarded <= words_discarded + 1;
+        end
+    end
 
     always @(posedge ch_clk) begin
         word_phase <= (word_phase == 7) ? 0 : word_phase + 1;
@@ -303,8 +331,17 @@ module control_cmd_tb;
     int unsigned words_seen = 0;
     int unsigned words_missing = 0;
     logic        in_sys_reset = 1'b0;
+    realtime     response_times [$];
+    realtime     last_cmd_time = 0.0;
+    int unsigned cmd_words_taken = 0;
+    realtime     clock_restart_time = 0.0;
 
     always @(posedge sys_clk) begin
+        if (cmd_valid & cmd_ready) begin
+            last_cmd_time   = $realtime;
+            cmd_words_taken = cmd_words_taken + 1;
+        end
+
         // A word once offered stays until taken, except across a sys reset
         if (held_valid & ~in_sys_reset) begin
             if (!det_valid | ({det_resp, det_data} != held_word)) begin
@@ -325,9 +362,18 @@ module control_cmd_tb;
                 if (!expect_word1) begin
                     clip_at_response.push_back(clip_level);
                     coef3_at_response.push_back(coefficient[3]);
+                    response_times.push_back($realtime);
+                    if ((det_data[15:12] == 4'd5) & ch_clock_on & ($realtime - clock_restart_time > 6000.0)) begin
+                        $display("ERROR %0t: status 5 with ch_clk running for 300 cycles", $time);
+                        errors++;
+                    end
                 end
                 expect_word1 <= ~expect_word1;
             end else begin
+                if (32'(det_data) >= word_count) begin
+                    $display("ERROR %0t: detected word %0d was never written", $time, det_data);
+                    errors++;
+                end
                 if (32'(det_data) <= last_word) begin
                     $display("ERROR %0t: detected word %0d after %0d", $time, det_data, last_word);
                     errors++;
@@ -344,20 +390,75 @@ module control_cmd_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Changes between sys_clk edges
+    // ------------------------------------------------------------------------
+
+    // The FIFO read side and the sys ends of both handshakes feed sys_clk
+    // logic that a ch reset does not reset, so they may change only in the
+    // time step of a rising sys_clk edge. rd_data is exempt while rd_empty
+    // is high, because a write into the slot at the read pointer is normal
+    // then and nothing samples it.
+    realtime last_sys_rise = -1.0;
+    int      off_edge_count = 0;
+
+    always @(posedge sys_clk) begin
+        last_sys_rise = $realtime;
+    end
+
+    task automatic check_edge(input string name);
+        if (($realtime > 100.0) && ($realtime != last_sys_rise)) begin
+            off_edge_count++;
+            errors++;
+            if (off_edge_count <= 10) begin
+                $display("ERROR %0t: %s changed %0.3f ns after a sys_clk edge", $time, name,
+                         $realtime - last_sys_rise);
+            end
+        end
+    endtask
+
+    always @(fifo_empty)     check_edge("FIFO rd_empty");
+    always @(overflow_event) check_edge("FIFO overflow event");
+    always @(cfg_busy)       check_edge("configuration busy");
+    always @(cfg_dirty)      check_edge("configuration dirty");
+    always @(cfg_done)       check_edge("configuration done");
+    always @(rb_busy)        check_edge("read-back busy");
+    always @(rb_done)        check_edge("read-back done");
+    always @(rb_data)        check_edge("read-back data");
+    always @(xfer_sys_rst_n) check_edge("xfer_sys_rst_n");
+    always @(ch_up)          check_edge("ch_up");
+    always @(cmd_ready or det_valid or det_data or det_resp) check_edge("a cmd or det port output");
+
+    always @(fifo_data) begin
+        if (!fifo_empty) begin
+            check_edge("FIFO rd_data with rd_empty low");
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Host
     // ------------------------------------------------------------------------
 
     task automatic send_word(input logic [15:0] value);
+        int waited = 0;
         @(negedge sys_clk);
         cmd_valid = 1'b1;
         cmd_data  = value;
         @(posedge sys_clk);
-        while (!cmd_ready) begin
+        while (!cmd_ready && (waited < 600)) begin
             @(posedge sys_clk);
+            waited++;
+        end
+        if (!cmd_ready) begin
+            $display("ERROR %0t: cmd_ready low for 600 cycles, word %04h withdrawn", $time, value);
+            errors++;
         end
         @(negedge sys_clk);
         cmd_valid = 1'b0;
     endtask
+
+    // Latency counts sys_clk cycles from the edge that took the last word of
+    // the command to the edge that took word 0 of its response
+    int response_cycles;
 
     task automatic get_response(output logic [15:0] word0, output logic [15:0] word1);
         int waited = 0;
@@ -366,13 +467,15 @@ module control_cmd_tb;
             waited++;
         end
         if (response_queue.size() < 2) begin
-            $display("ERROR %0t: no response", $time);
+            $display("ERROR %0t: no response within 400 cycles", $time);
             errors++;
             word0 = 16'hDEAD;
             word1 = 16'hDEAD;
+            response_cycles = -1;
         end else begin
             word0 = response_queue.pop_front();
             word1 = response_queue.pop_front();
+            response_cycles = int'((response_times.pop_front() - last_cmd_time) / 20.0);
         end
     endtask
 
@@ -409,6 +512,204 @@ module control_cmd_tb;
         repeat (cycles) @(posedge sys_clk);
     endtask
 
+    // Changed at a falling edge, so that the block and the monitor see the
+    // same value at the next rising edge
+    task automatic set_det_ready(input logic value);
+        @(negedge sys_clk);
+        det_ready = value;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Timed commands, ch_clk stops and cut handshakes
+    // ------------------------------------------------------------------------
+
+    localparam logic [11:0] COEF3_KNOWN = 12'h5A5;
+    localparam logic [11:0] COEF3_NEW   = 12'h2C7;
+
+    // Command whose response must come within low to high cycles
+    task automatic timed_command(input string name, input logic [15:0] header, input bit with_data,
+                                 input logic [15:0] value, input logic [3:0] status, input logic [15:0] data,
+                                 input int low, input int high);
+        send_word(header);
+        if (with_data) begin
+            send_word(value);
+        end
+        check_response(name, header[11:8], header[7:0], status, data);
+        if (status >= 4'd4) begin
+            $display("%s: status %0d after %0d cycles", name, status, response_cycles);
+        end
+        if ((response_cycles < low) || (response_cycles > high)) begin
+            $display("ERROR %s: response after %0d cycles, expected %0d to %0d", name, response_cycles, low, high);
+            errors++;
+        end
+    endtask
+
+    task automatic stop_ch_clock();
+        ch_clock_on = 1'b0;
+        if (ch_clk) begin
+            @(negedge ch_clk);
+        end
+    endtask
+
+    task automatic start_ch_clock();
+        ch_clock_on        = 1'b1;
+        clock_restart_time = $realtime;
+    endtask
+
+    task automatic wait_synced(input string name);
+        int waited = 0;
+        while (!(ch_up & ~cfg_busy & ~cfg_dirty & ~rb_busy) && (waited < 400)) begin
+            @(posedge sys_clk);
+            waited++;
+        end
+        if (waited >= 400) begin
+            $display("ERROR %s: ch side not synced after 400 cycles", name);
+            errors++;
+        end
+    endtask
+
+    task automatic expect_no_response(input string name);
+        if (response_queue.size() != 0) begin
+            $display("ERROR %s: %0d response words that no command asked for", name, response_queue.size());
+            errors++;
+            response_queue.delete();
+            response_times.delete();
+        end
+    endtask
+
+    // One ch reset that cuts a command: kind 0 sends none, 1 a READ of
+    // COEF 3 holding COEF3_KNOWN, 2 a WRITE of COEF3_NEW to it. ch_rst_n
+    // falls delay_ns after the edge that takes the last command word, or
+    // after the next sys_clk edge for kind 0. With hold_det, det_ready is
+    // low from 60 cycles before the reset until 20 after it reached sys.
+    string       cut_outcome;
+    bit          pulse_done;
+    int          pulse_kind;
+    int unsigned pulse_taken;
+    real         pulse_delay;
+    real         pulse_length;
+
+    task automatic cut_by_ch_reset(input string name, input int kind, input real delay_ns, input real length_ns,
+                                   input bit stop_clock, input bit hold_det);
+        logic [15:0] word0;
+        logic [15:0] word1;
+        logic [3:0]  tag;
+
+        cut_outcome = "none";
+        wait_synced(name);
+        if (kind == 1) begin
+            write_register({name, ": known value"}, 8'h13, {4'h0, COEF3_KNOWN}, 4'd0);
+        end
+        coef3_write_time = -1.0;
+        if (hold_det) begin
+            set_det_ready(1'b0);
+            wait_sys(60);
+            if (!det_valid | fifo_empty) begin
+                $display("ERROR %s: det word and queued words expected before the reset", name);
+                errors++;
+            end
+        end
+        if (stop_clock) begin
+            stop_ch_clock();
+        end
+
+        // The forked process reads module variables, because the simulator
+        // loses a task's automatic variables inside a join_none branch
+        tag          = 4'($urandom);
+        pulse_kind   = kind;
+        pulse_taken  = cmd_words_taken + ((kind == 2) ? 1 : 0);
+        pulse_delay  = delay_ns;
+        pulse_length = length_ns;
+        pulse_done   = 1'b0;
+        fork
+            begin
+                if (pulse_kind == 0) begin
+                    @(posedge sys_clk);
+                end else begin
+                    wait (cmd_words_taken > pulse_taken);
+                end
+                #(pulse_delay);
+                ch_rst_n = 1'b0;
+                #(pulse_length);
+                if (!ch_clock_on) begin
+                    start_ch_clock();
+                end
+                ch_rst_n   = 1'b1;
+                pulse_done = 1'b1;
+            end
+        join_none
+        if (kind == 1) begin
+            send_word({4'h2, tag, 8'h13});
+        end else if (kind == 2) begin
+            send_word({4'h1, tag, 8'h13});
+            send_word({4'h0, COEF3_NEW});
+        end
+
+        wait (pulse_done);
+        wait (!ch_up);
+        if (hold_det) begin
+            wait_sys(20);
+            if (!det_valid) begin
+                $display("ERROR %s: det_valid fell with det_ready low", name);
+                errors++;
+            end
+            set_det_ready(1'b1);
+        end
+        if (kind != 0) begin
+            get_response(word0, word1);
+            if (word0 == {4'd4, tag, 8'h13} && word1 == 16'd0) begin
+                if (kind == 1) begin
+                    cut_outcome = "status 4";
+                end else if ((coef3_write_time >= 0.0) && (coef3_write_time < ch_reset_fall_time)) begin
+                    cut_outcome = "status 4, applied";
+                end else begin
+                    cut_outcome = "status 4, not applied";
+                end
+            end else if ((kind == 1) && (word0 == {4'd0, tag, 8'h13}) && (word1 == {{4{COEF3_KNOWN[11]}}, COEF3_KNOWN})) begin
+                cut_outcome = "status 0";
+            end else if ((kind == 2) && (word0 == {4'd0, tag, 8'h13}) && (word1 == 16'd0)) begin
+                cut_outcome = "status 0";
+                if (!((coef3_write_time >= 0.0) && (coef3_write_time < ch_reset_fall_time) &&
+                      (coef3_write_data == COEF3_NEW))) begin
+                    $display("ERROR %s: WRITE answered with status 0 but not applied before the ch reset", name);
+                    errors++;
+                    cut_outcome = "status 0, not applied";
+                end
+            end else begin
+                $display("ERROR %s: response %04h %04h", name, word0, word1);
+                errors++;
+                cut_outcome = $sformatf("bad %04h %04h", word0, word1);
+            end
+        end
+
+        // Nothing from before the reset may reach the ch registers after it
+        wait_synced(name);
+        if (kind != 0) begin
+            if (coef3_write_time > ch_reset_fall_time) begin
+                $display("ERROR %s: COEF 3 written after the ch reset", name);
+                errors++;
+            end
+            read_register({name, ": COEF 3 after the reset"}, 8'h13, 4'd0, 16'h0000);
+        end
+    endtask
+
+    // Offsets with one outcome are printed as one line
+    string cut_outcomes [$];
+    real   cut_offsets  [$];
+
+    task automatic print_cut_summary(input string name);
+        int first = 0;
+        for (int i = 1; i <= cut_outcomes.size(); i++) begin
+            if ((i == cut_outcomes.size()) || (cut_outcomes[i] != cut_outcomes[first])) begin
+                $display("%s cut at %6.1f to %6.1f ns: %s (%0d)", name, cut_offsets[first], cut_offsets[i - 1],
+                         cut_outcomes[first], i - first);
+                first = i;
+            end
+        end
+        cut_outcomes.delete();
+        cut_offsets.delete();
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -420,6 +721,12 @@ module control_cmd_tb;
     int          low_edges;
     int          ready_edge;
     int unsigned overflow_read;
+    real         phase;
+    int          edges_before;
+    int          trial_edges;
+    string       clock_states [2] = '{"running", "stopped"};
+    real         offset;
+    int unsigned words_before_stop;
 
     initial begin
         #100;
@@ -480,18 +787,19 @@ module control_cmd_tb;
         read_register("id after", 8'h00, 4'd0, 16'hC119);
 
         // Back-pressure with a response waiting, then the drop count
-        det_ready = 1'b0;
+        set_det_ready(1'b0);
         wait_sys(10);
         send_word(16'h2504);
         wait_sys(300);
-        det_ready = 1'b1;
+        set_det_ready(1'b1);
         check_response("status under back-pressure", 4'h5, 8'h04, 4'd0, 16'h0002);
         wait_sys(60);
         send_word(16'h2605);
         get_response(word0, word1);
         overflow_read = 32'(word1);
-        if ((overflow_read == 0) || (overflow_read != words_missing)) begin
-            $display("ERROR overflow: count %0d, words missing %0d", overflow_read, words_missing);
+        if ((overflow_read == 0) || (overflow_read != words_missing - words_discarded)) begin
+            $display("ERROR overflow: count %0d, words missing %0d, lost in reset %0d", overflow_read,
+                     words_missing, words_discarded);
             errors++;
         end
         write_register("overflow clear", 8'h05, 16'h0000, 4'd0);
@@ -575,6 +883,7 @@ module control_cmd_tb;
         end
         in_sys_reset = 1'b0;
         response_queue.delete();
+        response_times.delete();
         expect_word1 = 1'b0;
 
         // First cycle after the sys reset: held set back at reset values
@@ -589,6 +898,168 @@ module control_cmd_tb;
             errors++;
         end
 
+        // ch reset at 20 phases of sys_clk, and at 4 with ch_clk stopped,
+        // with a det word held and words queued. Every third trial has a
+        // READ and every third a WRITE in its handshake.
+        edges_before = off_edge_count;
+        for (int trial = 0; trial < 24; trial++) begin
+            phase = (trial < 20) ? real'(trial) : 0.5 + 5.0 * (trial - 20);
+            trial_edges = off_edge_count;
+            cut_by_ch_reset($sformatf("ch reset at sys phase %0.1f ns", phase), trial % 3,
+                            ((trial % 3) == 0) ? phase : 60.0 + phase, (trial < 20) ? 26.7 : 100.0,
+                            trial >= 20, 1'b1);
+            if (off_edge_count != trial_edges) begin
+                $display("ch reset at sys phase %4.1f ns, ch_clk %s: %0d changes between sys_clk edges", phase,
+                         clock_states[trial >= 20], off_edge_count - trial_edges);
+            end
+        end
+        $display("phase sweep: %0d changes between sys_clk edges", off_edge_count - edges_before);
+
+        // READ and WRITE of COEF 3 cut by a ch reset every third of a ch_clk
+        // period from the edge that takes the last word, then at 1 ns steps
+        // across the cycle in which the answer is due (about 120 ns)
+        for (int kind = 1; kind <= 2; kind++) begin
+            for (int step = 0; step < 155; step++) begin
+                offset = (step < 135) ? step * 13.333 / 3.0 : 110.0 + (step - 135);
+                cut_by_ch_reset($sformatf("%s cut at %0.1f ns", (kind == 1) ? "READ" : "WRITE", offset), kind,
+                                offset, 26.7, 1'b0, 1'b0);
+                cut_outcomes.push_back(cut_outcome);
+                cut_offsets.push_back(offset);
+                if ((step == 134) || (step == 154)) begin
+                    print_cut_summary((kind == 1) ? "READ " : "WRITE");
+                end
+            end
+        end
+
+        // ch_clk stops with ch_rst_n high in mid-traffic. A ch READ ends
+        // with status 5 after 256 cycles, and while its handshake is posted
+        // later ch commands end with status 5 at once.
+        wait_synced("clock stop");
+        write_register("coef 5 before the stop", 8'h15, 16'h0011, 4'd0);
+        stop_ch_clock();
+        timed_command("READ in the stop", 16'h2313, 1'b0, 16'd0, 4'd5, 16'd0, 256, 265);
+        timed_command("WRITE while posted", 16'h1412, 1'b1, 16'h0123, 4'd5, 16'd0, 3, 8);
+        timed_command("REF read while posted", 16'h2525, 1'b0, 16'd0, 4'd5, 16'd0, 3, 8);
+        timed_command("ID in the stop", 16'h2600, 1'b0, 16'd0, 4'd0, 16'hC119, 3, 8);
+        timed_command("STATUS in the stop", 16'h2704, 1'b0, 16'd0, 4'd0, 16'h0002, 3, 8);
+        timed_command("OVERFLOW in the stop", 16'h2805, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        timed_command("CLIP in the stop", 16'h2902, 1'b0, 16'd0, 4'd0, 16'h0018, 3, 8);
+
+        // A held WRITE finds the transfer idle, is posted and times out. The
+        // next one finds it busy and ends at once without effect.
+        timed_command("CLIP write in the stop", 16'h1A02, 1'b1, 16'h002A, 4'd5, 16'd0, 256, 265);
+        timed_command("CLIP after the posted write", 16'h2B02, 1'b0, 16'd0, 4'd0, 16'h002A, 3, 8);
+        timed_command("STATUS with the transfer posted", 16'h2C04, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        timed_command("CTRL write while posted", 16'h1D01, 1'b1, 16'h0005, 4'd5, 16'd0, 3, 8);
+        timed_command("CTRL after the refused write", 16'h2E01, 1'b0, 16'd0, 4'd0, 16'h0007, 3, 8);
+
+        // The posted transfers complete when ch_clk runs again
+        start_ch_clock();
+        wait_sys(30);
+        expect_no_response("clock restart");
+        timed_command("STATUS after the restart", 16'h2F04, 1'b0, 16'd0, 4'd0, 16'h0002, 3, 8);
+        if ((clip_level != 7'h2A) || ({slicer_en, train_en, lms_en} != 3'b111)) begin
+            $display("ERROR clock restart: ch copy clip %0h ctrl %b", clip_level, {slicer_en, train_en, lms_en});
+            errors++;
+        end
+        timed_command("COEF 2 after the refused write", 16'h2012, 1'b0, 16'd0, 4'd0, 16'h0000, 5, 40);
+        timed_command("COEF 5 after the restart", 16'h2115, 1'b0, 16'd0, 4'd0, 16'h0011, 5, 40);
+
+        // ch_clk stops while a READ waits for its handshake
+        fork
+            begin
+                wait (cmd_words_taken > words_before_stop);
+                wait_sys(2);
+                stop_ch_clock();
+            end
+        join_none
+        words_before_stop = cmd_words_taken;
+        timed_command("READ cut by the stop", 16'h2215, 1'b0, 16'd0, 4'd5, 16'd0, 256, 265);
+        timed_command("READ after it", 16'h2315, 1'b0, 16'd0, 4'd5, 16'd0, 3, 8);
+        start_ch_clock();
+        wait_sys(30);
+        expect_no_response("restart after a cut READ");
+        timed_command("READ after the restart", 16'h2415, 1'b0, 16'd0, 4'd0, 16'h0011, 5, 40);
+
+        // ch_clk stops as a coefficient WRITE is taken, so the write is
+        // posted and lands after the restart
+        words_before_stop = cmd_words_taken + 1;
+        fork
+            begin
+                wait (cmd_words_taken > words_before_stop);
+                stop_ch_clock();
+            end
+        join_none
+        timed_command("WRITE cut by the stop", 16'h1515, 1'b1, 16'h0456, 4'd5, 16'd0, 256, 265);
+        if (coefficient[5] != 12'h011) begin
+            $display("ERROR WRITE cut by the stop: COEF 5 is %03h while ch_clk is stopped", coefficient[5]);
+            errors++;
+        end
+        timed_command("STATUS with the WRITE posted", 16'h2604, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        start_ch_clock();
+        wait_sys(30);
+        expect_no_response("restart after a cut WRITE");
+        timed_command("STATUS after the posted WRITE", 16'h2704, 1'b0, 16'd0, 4'd0, 16'h0002, 3, 8);
+        timed_command("COEF 5 after the posted WRITE", 16'h2815, 1'b0, 16'd0, 4'd0, 16'h0456, 5, 40);
+
+        // A ch reset ends a waiting command with status 4, and refuses ch
+        // commands with 4 while a handshake is posted
+        stop_ch_clock();
+        fork
+            begin
+                wait_sys(100);
+                ch_rst_n = 1'b0;
+            end
+        join_none
+        timed_command("READ with a ch reset in the stop", 16'h2915, 1'b0, 16'd0, 4'd4, 16'd0, 100, 110);
+        timed_command("READ in the ch reset", 16'h2A15, 1'b0, 16'd0, 4'd4, 16'd0, 3, 8);
+        start_ch_clock();
+        @(negedge ch_clk);
+        ch_rst_n = 1'b1;
+        wait_synced("ch reset in the stop");
+        stop_ch_clock();
+        timed_command("READ before a ch reset", 16'h2B15, 1'b0, 16'd0, 4'd5, 16'd0, 256, 265);
+        ch_rst_n = 1'b0;
+        wait_sys(4);
+        timed_command("READ in a ch reset while posted", 16'h2C15, 1'b0, 16'd0, 4'd4, 16'd0, 3, 8);
+        timed_command("WRITE in a ch reset while posted", 16'h1D15, 1'b1, 16'h0777, 4'd4, 16'd0, 3, 8);
+        start_ch_clock();
+        @(negedge ch_clk);
+        ch_rst_n = 1'b1;
+        wait_synced("ch reset while posted");
+        expect_no_response("ch reset while posted");
+        timed_command("COEF 5 after the ch resets", 16'h2E15, 1'b0, 16'd0, 4'd0, 16'h0000, 5, 40);
+
+        // sys reset with ch_clk stopped: the held set is posted once, a ch
+        // command times out, sys commands work
+        write_register("clip before the sys reset", 8'h02, 16'h0033, 4'd0);
+        stop_ch_clock();
+        @(negedge sys_clk);
+        sys_rst_n = 1'b0;
+        in_sys_reset = 1'b1;
+        wait_sys(4);
+        @(negedge sys_clk);
+        sys_rst_n = 1'b1;
+        wait_sys(10);
+        in_sys_reset = 1'b0;
+        response_queue.delete();
+        response_times.delete();
+        expect_word1 = 1'b0;
+        timed_command("ID after a sys reset in the stop", 16'h2F00, 1'b0, 16'd0, 4'd0, 16'hC119, 3, 8);
+        timed_command("CLIP after a sys reset in the stop", 16'h2002, 1'b0, 16'd0, 4'd0, 16'h0018, 3, 8);
+        timed_command("STATUS after a sys reset in the stop", 16'h2104, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        timed_command("COEF after a sys reset in the stop", 16'h2213, 1'b0, 16'd0, 4'd5, 16'd0, 256, 265);
+        timed_command("COEF again", 16'h2313, 1'b0, 16'd0, 4'd5, 16'd0, 3, 8);
+        start_ch_clock();
+        wait_sys(30);
+        expect_no_response("restart after a sys reset");
+        timed_command("STATUS after the restart", 16'h2404, 1'b0, 16'd0, 4'd0, 16'h0002, 3, 8);
+        if (clip_level != 7'd24) begin
+            $display("ERROR restart after a sys reset: ch copy of clip %0d, expected 24", clip_level);
+            errors++;
+        end
+        timed_command("COEF after the restart", 16'h2513, 1'b0, 16'd0, 4'd0, 16'h0000, 5, 40);
+
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -598,7 +1069,7 @@ module control_cmd_tb;
     end
 
     initial begin
-        #400000;
+        #2000000;
         $display("BENCH FAIL watchdog");
         $finish;
     end
