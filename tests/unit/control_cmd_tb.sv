@@ -726,6 +726,7 @@ module control_cmd_tb;
     int          trial_edges;
     string       clock_states [2] = '{"running", "stopped"};
     real         offset;
+    real         boundary;
     int unsigned words_before_stop;
 
     initial begin
@@ -917,14 +918,19 @@ module control_cmd_tb;
 
         // READ and WRITE of COEF 3 cut by a ch reset every third of a ch_clk
         // period from the edge that takes the last word, then at 1 ns steps
-        // across the cycle in which the answer is due (about 120 ns)
+        // across the sys_clk cycle before the first offset that answered
+        // with status 0
         for (int kind = 1; kind <= 2; kind++) begin
+            boundary = -1.0;
             for (int step = 0; step < 155; step++) begin
-                offset = (step < 135) ? step * 13.333 / 3.0 : 110.0 + (step - 135);
+                offset = (step < 135) ? step * 13.333 / 3.0 : boundary - 15.0 + (step - 135);
                 cut_by_ch_reset($sformatf("%s cut at %0.1f ns", (kind == 1) ? "READ" : "WRITE", offset), kind,
                                 offset, 26.7, 1'b0, 1'b0);
                 cut_outcomes.push_back(cut_outcome);
                 cut_offsets.push_back(offset);
+                if ((step < 135) && (boundary < 0.0) && (cut_outcome == "status 0")) begin
+                    boundary = offset;
+                end
                 if ((step == 134) || (step == 154)) begin
                     print_cut_summary((kind == 1) ? "READ " : "WRITE");
                 end
