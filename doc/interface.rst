@@ -81,22 +81,22 @@ detector marks valid. Words then follow without gaps, so the word boundary
 stays fixed until the next ch reset. A sys reset alone does not move it.
 
 The ch_clk edges after a ch reset are counted from C1, the first rising edge
-of ch_clk at which ch_rst_n is high. The ch internal reset is released at C5
-(section 7.2), and the ADC input register takes the pairs of every edge from C6
+of ch_clk at which ch_rst_n is high. The ch internal reset is released at C8
+(section 7.2), and the ADC input register takes the pairs of every edge from C9
 on. Pair 0, the first pair that the detector marks valid, is the one
-registered at edge C6 + P, where P = (NUM_TAPS - M + 1) / 2 and M is the main
+registered at edge C9 + P, where P = (NUM_TAPS - M + 1) / 2 and M is the main
 tap. The FIR and limit-equalizer windows of the first pairs reach back to the
-pairs registered from C6 on, so those pairs enter the result as the ADC
-delivers them. No pair registered before C6 is used. The figures are listed in
+pairs registered from C9 on, so those pairs enter the result as the ADC
+delivers them. No pair registered before C9 is used. The figures are listed in
 the following table.
 
 ========  ====  ====================  ==================================
 NUM_TAPS  P     Pair 0 registered at  D_final (ch_clk cycles)
 ========  ====  ====================  ==================================
-7         2     C8                    270
-9         3     C9                    270
-11        3     C9                    271
-13        4     C10                   271
+7         2     C11                   270
+9         3     C12                   270
+11        3     C12                   271
+13        4     C13                   271
 ========  ====  ====================  ==================================
 
 With the CTRL reset value, adaptation, training and the slicer run from pair 0
@@ -290,7 +290,8 @@ Address    Name            Access  Domain  Reset                    Fields
 0x02       CLIP            RW      held    0x0018 (24)              [6:0] clip level L, unsigned
 0x03       STEP            RW      held    0x0011                   [1:0] lms_mu (MU),
                                                                     [5:4] train_shift (TS)
-0x04       STATUS          RO      sys     live                     [0] ch_reset, [1] config_synced
+0x04       STATUS          RO      sys     live                     [0] ch_reset, [1] config_synced,
+                                                                    [2] ch_stalled
 0x05       OVERFLOW        RWC     sys     0x0000                   [15:0] words dropped, saturating
 0x10+i     COEF i          RW      ch      0x0100 at i = M, else 0  [11:0] coefficient c_i, signed
 0x20+j     REF j           RW      ch      8 * t_j (table below)    [9:0] reference level r_j, signed
@@ -308,6 +309,9 @@ uses only the field's bits of the data word.
 STATUS.ch_reset is 1 while the sys side sees the ch domain in reset, and
 STATUS.config_synced is 1 when the ch side holds the current held register set
 and no transfer is in flight. config_synced is always 0 while ch_reset is 1.
+STATUS.ch_stalled is 1 from a status 5 response until the handshake that timed
+out answers or a reset clears it, which is while ch commands end with status 5
+at once (section 5.3).
 
 The reset values of the reference levels are the ideal PR(1,2,2,2,1) levels
 8 * t_j of the 16 branch patterns. Pattern j is the j-th valid five-bit string
@@ -403,7 +407,7 @@ sys_rst_n is sampled by a two-flop synchronizer, so it is asserted and released
 only at sys_clk edges. It must be low for at least one full sys_clk period to be
 seen. The edges are counted as follows. E0 is the first rising edge of sys_clk
 that samples sys_rst_n low. R0 is the first rising edge that samples it high
-again. The edges that follow are E1, E2 and R1 to R6. The events at these
+again. The edges that follow are E1, E2 and R1 to R8. The events at these
 edges are listed in the following table.
 
 ============  ===============================================================

@@ -391,7 +391,7 @@ Reference training      264 cycles          k + 264
 
 The packer collects the final bits into 16-bit words, bit 0 first. The first
 word starts with the first valid final bit after a ch reset, which is a(2P) of
-the pair registered at C6 + P in the interface document's numbering, and every
+the pair registered at C9 + P in the interface document's numbering, and every
 word holds 8 pairs. A sys reset does not move the word boundary.
 
 3.14 Test channel
@@ -485,7 +485,7 @@ from the NUM_TAPS default of ``rtl/clarence_rdc.sv``. Only the .det and .key
 files depend on it. Each case NAME has four
 files. NAME.adc holds one line per ch_clk cycle with four hex digits
 {adc_data1, adc_data0}. Line k is at the ADC ports in cycle k, and line 0 is
-registered at edge C6 of the interface document. NAME.bits holds the
+registered at edge C9 of the interface document. NAME.bits holds the
 transmitted bits on the same lines as one hex digit {a(2k+1), a(2k)}, with 0 on
 lines without data. NAME.det holds the expected detected words in four hex
 digits. NAME.key holds ``name value`` lines in decimal. Every file ends with

@@ -347,6 +347,7 @@ module clarence_rdc #(
     logic        rb_start;
     logic [1:0]  rb_kind;
     logic [3:0]  rb_index;
+    logic        ch_stalled;
     logic        resp_free;
     logic        resp_load;
     logic [15:0] resp_word0;
@@ -381,6 +382,7 @@ module clarence_rdc #(
         .rb_start       (rb_start),
         .rb_kind        (rb_kind),
         .rb_index       (rb_index),
+        .ch_stalled     (ch_stalled),
         .resp_free      (resp_free),
         .resp_load      (resp_load),
         .resp_word0     (resp_word0),
@@ -403,6 +405,7 @@ module clarence_rdc #(
         .ch_up            (ch_up),
         .cfg_busy         (cfg_busy),
         .cfg_dirty        (cfg_dirty),
+        .ch_stalled       (ch_stalled),
         .overflow_event   (overflow_event),
         .held_ctrl        (held_ctrl),
         .held_clip        (held_clip),

@@ -37,6 +37,7 @@ module rdc_cmd_decoder #(
     output logic        rb_start,
     output logic [1:0]  rb_kind,
     output logic [3:0]  rb_index,
+    output logic        ch_stalled,
 
     // Response register
     input  logic        resp_free,
@@ -362,5 +363,7 @@ module rdc_cmd_decoder #(
     end
 
     assign rb_index = address[3:0];
+
+    assign ch_stalled = stalled;
 
 endmodule

@@ -22,6 +22,7 @@ module rdc_regs #(
     input  logic        ch_up,
     input  logic        cfg_busy,
     input  logic        cfg_dirty,
+    input  logic        ch_stalled,
     input  logic        overflow_event,
 
     // Held set
@@ -130,7 +131,7 @@ module rdc_regs #(
             ADDR_CTRL:     read_data = {13'd0, held_ctrl};
             ADDR_CLIP:     read_data = {9'd0, held_clip};
             ADDR_STEP:     read_data = {10'd0, held_train_shift, 2'd0, held_mu};
-            ADDR_STATUS:   read_data = {14'd0, config_synced, ~ch_up};
+            ADDR_STATUS:   read_data = {13'd0, ch_stalled, config_synced, ~ch_up};
             ADDR_OVERFLOW: read_data = overflow_count;
             default:       read_data = 16'd0;
         endcase
