@@ -165,6 +165,7 @@ module control_cmd_tb;
     logic        rb_start;
     logic [1:0]  rb_kind;
     logic [3:0]  rb_index;
+    logic        ch_stalled;
     logic        resp_free;
     logic        resp_load;
     logic [15:0] resp_word0;
@@ -219,6 +220,7 @@ module control_cmd_tb;
         .rb_start       (rb_start),
         .rb_kind        (rb_kind),
         .rb_index       (rb_index),
+        .ch_stalled     (ch_stalled),
         .resp_free      (resp_free),
         .resp_load      (resp_load),
         .resp_word0     (resp_word0),
@@ -241,6 +243,7 @@ module control_cmd_tb;
         .ch_up            (ch_up),
         .cfg_busy         (cfg_busy),
         .cfg_dirty        (cfg_dirty),
+        .ch_stalled       (ch_stalled),
         .overflow_event   (overflow_event),
         .held_ctrl        (held_ctrl),
         .held_clip        (held_clip),
@@ -947,7 +950,7 @@ module control_cmd_tb;
         timed_command("WRITE while posted", 16'h1412, 1'b1, 16'h0123, 4'd5, 16'd0, 3, 8);
         timed_command("REF read while posted", 16'h2525, 1'b0, 16'd0, 4'd5, 16'd0, 3, 8);
         timed_command("ID in the stop", 16'h2600, 1'b0, 16'd0, 4'd0, 16'hC119, 3, 8);
-        timed_command("STATUS in the stop", 16'h2704, 1'b0, 16'd0, 4'd0, 16'h0002, 3, 8);
+        timed_command("STATUS in the stop", 16'h2704, 1'b0, 16'd0, 4'd0, 16'h0006, 3, 8);
         timed_command("OVERFLOW in the stop", 16'h2805, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
         timed_command("CLIP in the stop", 16'h2902, 1'b0, 16'd0, 4'd0, 16'h0018, 3, 8);
 
@@ -955,7 +958,7 @@ module control_cmd_tb;
         // next one finds it busy and ends at once without effect.
         timed_command("CLIP write in the stop", 16'h1A02, 1'b1, 16'h002A, 4'd5, 16'd0, 256, 265);
         timed_command("CLIP after the posted write", 16'h2B02, 1'b0, 16'd0, 4'd0, 16'h002A, 3, 8);
-        timed_command("STATUS with the transfer posted", 16'h2C04, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        timed_command("STATUS with the transfer posted", 16'h2C04, 1'b0, 16'd0, 4'd0, 16'h0004, 3, 8);
         timed_command("CTRL write while posted", 16'h1D01, 1'b1, 16'h0005, 4'd5, 16'd0, 3, 8);
         timed_command("CTRL after the refused write", 16'h2E01, 1'b0, 16'd0, 4'd0, 16'h0007, 3, 8);
 
@@ -1001,7 +1004,7 @@ module control_cmd_tb;
             $display("ERROR WRITE cut by the stop: COEF 5 is %03h while ch_clk is stopped", coefficient[5]);
             errors++;
         end
-        timed_command("STATUS with the WRITE posted", 16'h2604, 1'b0, 16'd0, 4'd0, 16'h0000, 3, 8);
+        timed_command("STATUS with the WRITE posted", 16'h2604, 1'b0, 16'd0, 4'd0, 16'h0004, 3, 8);
         start_ch_clock();
         wait_sys(30);
         expect_no_response("restart after a cut WRITE");
