@@ -46,7 +46,7 @@ ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WOR
             CTS_ARGS='$(PNR_CTS_ARGS)'
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
-.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency timing picture sweep sweep-one clean FORCE
+.PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency unit timing picture sweep sweep-one clean FORCE
 .PHONY: reset-x scan-shift utilization hold-share port-skew
 all: gds
 
@@ -234,6 +234,12 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 latency:
 	bash tests/unit/latency.sh
 
+# Unit benches of the control logic and the detector, with the directed cases
+# of the resets, handshakes and branch metrics
+unit:
+	bash tests/unit/control_run.sh
+	bash tests/unit/detector.sh verilator
+
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
 # early sign-off. The function checks run beside the flow, since neither needs
@@ -244,7 +250,7 @@ ci:
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
 	    -j $(SIGNOFF_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	for target in place check-constraints check-floorplan early equiv latency; do \
+	for target in place check-constraints check-floorplan early equiv latency unit; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
