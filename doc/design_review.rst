@@ -152,3 +152,75 @@ been run yet.
      - low
      - The outline is sized from the scan-inserted netlist plus taps.
      - Outline derived from the scan-inserted netlist plus taps (specification section 7.1), utilization 45.49% routed (R05).
+
+2 Second review
+===============
+
+A second review of the plan worked four more cases through it. Each was run as
+a directed test on the frozen design (RTL of commit 295c3b0) and again after
+the fix. The following table gives each case that held for the plan, in the
+same form as section 1. Case S4 did not fail on the frozen design, because its
+sys side takes an answer only from a change of the synchronized acknowledge,
+never from equal toggles. The fix for S1 would have opened a related path,
+which its priority rule closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - A ch reset alone asserts the shared FIFO and handshake reset at once
+       in the sys domain, so the read pointer, the empty flag, the word and
+       the busy flags of both handshakes change inside a sys_clk period,
+       where the output register and the command decoder, which are not in
+       reset, sample them.
+     - high
+     - The shared reset is a sys_clk register one edge behind STATUS.ch_reset,
+       so the sys side clears only at sys_clk edges. The FIFO write side
+       takes only that reset. The ch reset is stretched to eight edges, so it
+       outlasts the four sys_clk edges in which the shared reset asserts.
+     - Control unit bench: no sys-side signal of the FIFO or the handshakes
+       changes off a sys_clk edge, over 24 reset phases (the frozen design
+       fails 23 of them). Bench run ch_reset: the held det word survives and
+       every word delivered was written.
+   * - S2
+     - With squared errors saturated to 8 bits and no scaling, every error of
+       16 or more gives 255, so noise of 16 towards a one-bit edge shift
+       gives the wrong path the smaller sum (765 against 1020).
+     - high
+     - Already in the specification: the square is scaled by 1/16 before
+       saturation, so a metric saturates only at four level steps. The sums
+       of that case are 64 for the right path and 96 for the wrong one.
+     - Detector unit case 2 (the case, noise of 13 on all five samples, and
+       63 below saturation, in both lanes). It fails on a copy with the
+       unscaled metric. Model self-test of the metric over its whole range.
+   * - S3
+     - ch_clk stops with ch_rst_n high. A command that needs the ch domain
+       waits for an acknowledge that never comes, and every later command,
+       sys registers included, waits behind it. A sys reset does not help,
+       because the held set sent after it waits too.
+     - high
+     - A command that waits 256 sys_clk cycles on the ch side ends with
+       status 5. The request stays posted, STATUS.ch_stalled is set, and ch
+       commands end with status 5 at once until it answers. Commands on sys
+       and held registers go on.
+     - Control unit bench and bench run commands: stops in mid-traffic,
+       during a READ and a WRITE, after a sys reset, and a ch reset in a
+       stop (the frozen design hangs in both benches).
+   * - S4
+     - A ch reset clears both toggles of a waiting read-back at once. Equal
+       toggles look like a finished handshake, so the sys side returns the
+       old holding register with status 0.
+     - medium
+     - The frozen design already took an answer only from a toggle change.
+       With the ch ends now cleared ahead of the sys end, a cleared toggle
+       can look like an answer, so a waiting command gives STATUS.ch_reset
+       priority, and the answer passes one register more than it.
+     - Control unit bench and bench run ch_reset: READs and WRITEs cut by a
+       ch reset at offsets a third of a ch_clk period apart give the right
+       value with status 0 or status 4, on both designs.
