@@ -259,3 +259,67 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# ECO for the late kit update
+# ------------------------------------------------------------------------------
+# The ECO starts from a copy of the frozen final layout and writes its own flow
+# variant. The kit update is applied at run time to copies in ECO_KIT.
+ECO_BUILD   := build/eco
+ECO_STAMPS  := $(ECO_BUILD)/stamps
+ECO_KIT     := $(ECO_BUILD)/kit
+ECO_START   := $(ECO_BUILD)/start
+ECO_VIEWS   := $(ECO_BUILD)/views
+ECO_WORK    := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/sky130hd/clarence_rdc/eco
+ECO_LOGS    := $(ECO_WORK)/logs/sky130hd/clarence_rdc/eco
+ECO_REPORTS := $(ECO_WORK)/reports/sky130hd/clarence_rdc/eco
+ECO_INPUTS   = eco/kit_update.tcl eco/eco.tcl flow/padding.tcl $(SDC_FILES)
+ECO_ORFS     = $(ORFS) WORK_HOME=$(RDC_ROOT)/$(ECO_WORK) FLOW_VARIANT=eco \
+               RCX_RULES=$(RDC_ROOT)/$(ECO_KIT)/rcx_patterns.rules
+
+.PHONY: eco eco-check eco-signoff
+
+$(ECO_STAMPS)/eco.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(ECO_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+$(ECO_KIT)/dont_use.txt: $(ECO_STAMPS)/eco.sha
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) tclsh eco/kit_update.tcl $(ECO_KIT)
+
+# The round runs on a copy of the frozen database, which stays the start of
+# the sign-off comparison.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sha $(ECO_KIT)/dont_use.txt $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(SRAM_LIB)
+	rm -rf $(ECO_START) $(ECO_WORK)
+	mkdir -p $(ECO_START) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ECO_START)/
+	START=$(ECO_START)/6_final.odb KIT=$(ECO_KIT) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
+	    SDC=$(FLOW_SDC) SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) FLOW_DONT_USE="$(SYNTH_DONT_USE)" \
+	    $(PNR) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
+	grep '^FIGURE' $(ECO_LOGS)/eco.log
+
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/6_final.v
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
+$(ECO_VIEWS)/6_final.v: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_VIEWS)
+	DB=$(ECO_RESULTS)/6_final.odb OUT=$(ECO_VIEWS)/6_final $(PNR) flow/write_views.tcl > $(ECO_LOGS)/write_views.log 2>&1 \
+	    || { tail $(ECO_LOGS)/write_views.log; exit 1; }
+
+# The three conditions of the ECO against the frozen layout, the hold-cell
+# share after it, and the equivalence of its netlist with the RTL.
+eco-check: eco
+	DB=$(ECO_START)/6_final.odb RECORD=$(ECO_BUILD)/start_record.txt $(CHECK_PNR) scripts/eco_check.tcl
+	DB=$(ECO_RESULTS)/6_final.odb START=$(ECO_BUILD)/start_record.txt BANNED=$(ECO_KIT)/dont_use.txt LIMIT_PCT=3 \
+	    $(CHECK_PNR) scripts/eco_check.tcl
+	DB=$(ECO_RESULTS)/6_final.odb LIMIT_PCT=8 BANNED_LIMIT=0 $(CHECK_PNR) scripts/hold_share.tcl
+	$(call run_equivalence,$(ECO_BUILD)/equiv,$(ECO_VIEWS)/6_final_functional.v)
+
+eco-signoff: eco
+	status=0; \
+	signoff run signoff/clarence_rdc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory eco-check || { echo "make eco-signoff: eco-check failed"; status=1; }; \
+	exit $$status
