@@ -87,3 +87,12 @@ measured in that run.
      - 0
      - 0
      - 332,249
+   * - `R08 <r08-review-fixes.rst>`_
+     - 13
+     - sign-off pass
+     - +0.906 (worst of both)
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 331,698

@@ -11,20 +11,24 @@ stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
 
-![Routed layout](runs/layout.png)
+![Routed layout](runs/r08-layout.png)
 
 ## Status
 
-RTL freeze: the RTL of commit 21d3cd7 is frozen, with NUM_TAPS = 13 and the
+RTL freeze: the RTL was frozen at commit 21d3cd7, with NUM_TAPS = 13 and the
 outline fixed at 1618.28 um x 2102.56 um. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. A second review of the plan
+gave two such failing tests (design review S1 and S3), so the frozen RTL is
+now that of commit ca20d60: the FIFO and handshake reset starts from a sys_clk
+register, the ch reset lasts eight edges, and a command that waits 256 cycles
+on a stopped ch_clk ends with status 5.
 
-The frozen design is signed off. The whole sign-off run R07 (commit b30905b,
+The frozen design is signed off. The whole sign-off run R08 (commit 656a3c7,
 layout of the frozen outline) ended `SIGNOFF PASS clarence_rdc: 29 passed`,
 in both modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the
 project's own checks (four-state reset, scan shift, utilization, hold-cell
-share, port-register skew) passed on the same layout. Its main figures are in
-`runs/signoff.csv`. The ECO for the late kit update is not started.
+share, port-register skew, unit benches) passed on the same layout. Its main
+figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -33,30 +37,35 @@ figure names the run that made it (records in `runs/`).
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +1.224 ns at ss_100C_1v60 (func, both clocks) | R07 |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R07 |
-| Scan shift | 25 MHz | setup slack +9.106 ns at ss (shift) | R07 |
-| Hold | 50 ps uncertainty, every corner | +0.140 ns worst, at ff_n40C_1v95 | R07 |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R07 |
-| Size | about 40,000 cells | 28,269 cells (synthesis, NUM_TAPS = 13), 31,225 placed | R02, R07 |
-| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.49% routed | R07 |
-| Layers | signals met1 to met4 | met1 to met4 only | R07 |
-| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R07 |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R07 |
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 ns at ss_100C_1v60 (func, both clocks) | R08 |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R08 |
+| Scan shift | 25 MHz | setup slack +8.853 ns at ss (shift) | R08 |
+| Hold | 50 ps uncertainty, every corner | +0.136 ns worst, at ff_n40C_1v95 | R08 |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R08 |
+| Size | about 40,000 cells | 28,513 cells (synthesis, NUM_TAPS = 13), 31,291 placed | R02, R08 |
+| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.48% routed | R08 |
+| Layers | signals met1 to met4 | met1 to met4 only | R08 |
+| Static IR drop | 3% per rail | 0.044% (0.797 mV) | R08 |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R08 |
 | Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9) | latency test |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06, R07 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | R07 |
-| Coverage | 90% lines and branches | 97.5%, 95.4% | R07 |
-| Mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | R07 |
-| Late kit update | no banned instance after the ECO | ECO not started; 9 banned instances in the frozen layout | R06 |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06, R08 |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | R08 |
+| Coverage | 90% lines and branches | 98.0%, 96.3% | R08 |
+| Mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | R08 |
+| Late kit update | no banned instance after the ECO | 41 banned instances in the frozen layout, ECO below | R08 |
 
 ## Open items
 
-- The ECO for the late kit update has not been started. The frozen layout
-  holds 9 instances that the update bans.
-- Four mutants over all modules and one in control logic survive (R07). Each
-  changes nothing that a port shows in any case run so far, and the record
-  gives the reason for each.
+- The ECO for the late kit update is not signed off. The frozen layout holds
+  41 instances that the update bans (R08).
+- Four mutants over all modules and one in control logic survive (R07, R08).
+  Each changes nothing that a port shows in any case run so far, and the R07
+  record gives the reason for each.
+- No run reaches the branch in which a held-register WRITE ends with status 0
+  because a ch reset arrives during its transfer (R08).
+- The branch-metric cases of the second review run with the reference levels
+  at their reset values. Levels that training has moved off the 16-count grid
+  are not tested against near-ties.
 - The block is about 28,000 cells at the largest NUM_TAPS, against the
   planned 40,000 (R02). Nothing was added to reach the planned size.
 - SRAM timing and power rest on the macros' typical-only view, with a 10%
@@ -79,7 +88,8 @@ The test command, which continuous integration runs, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage checks
 beside the flow through placement with the project's constraint and floorplan checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
-the placed DEF and the adaptation-latency unit test.
+the placed DEF, the adaptation-latency unit test and the control and detector
+unit benches (`make unit`), which hold the directed cases of the second review.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
