@@ -14,3 +14,19 @@ clarence_rdc,setup_slack_ns,0.905869
 clarence_rdc,synth_cells,28513
 clarence_rdc,timed_endpoints,19414
 clarence_rdc,wire_length_um,1.77358e+06
+clarence_rdc_eco,bench_channel_mbps,150.004
+clarence_rdc_eco,bench_cycles,24830
+clarence_rdc_eco,cell_area_um2,331490
+clarence_rdc_eco,core_area_um2,3.3252e+06
+clarence_rdc_eco,die_area_um2,3.40253e+06
+clarence_rdc_eco,eco_changed_pct,0.199979
+clarence_rdc_eco,excepted_endpoints,372
+clarence_rdc_eco,exceptions,8
+clarence_rdc_eco,hold_slack_ns,0.126886
+clarence_rdc_eco,max_delays_ns,13.333
+clarence_rdc_eco,period_ns,13.333
+clarence_rdc_eco,power_mw,92.7269
+clarence_rdc_eco,setup_slack_ns,0.760147
+clarence_rdc_eco,synth_cells,28513
+clarence_rdc_eco,timed_endpoints,19414
+clarence_rdc_eco,wire_length_um,1.77386e+06
