@@ -293,7 +293,7 @@ $(ECO_KIT)/dont_use.txt: $(ECO_STAMPS)/eco.sha
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco.sha $(ECO_KIT)/dont_use.txt $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(SRAM_LIB)
 	rm -rf $(ECO_START) $(ECO_WORK)
 	mkdir -p $(ECO_START) $(ECO_LOGS) $(ECO_REPORTS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(ECO_START)/
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(CHAIN_REPORT) $(ECO_START)/
 	START=$(ECO_START)/6_final.odb KIT=$(ECO_KIT) RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
 	    SDC=$(FLOW_SDC) SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) FLOW_DONT_USE="$(SYNTH_DONT_USE)" \
 	    $(PNR) eco/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -20 $(ECO_LOGS)/eco.log; exit 1; }
@@ -310,13 +310,16 @@ $(ECO_VIEWS)/6_final.v: $(ECO_RESULTS)/6_final.gds
 	    || { tail $(ECO_LOGS)/write_views.log; exit 1; }
 
 # The three conditions of the ECO against the frozen layout, the hold-cell
-# share after it, and the equivalence of its netlist with the RTL.
+# share after it, the equivalence of its netlist with the RTL, and the reset
+# and scan checks on that netlist. The ECO leaves the scan chains as stitched.
 eco-check: eco
 	DB=$(ECO_START)/6_final.odb RECORD=$(ECO_BUILD)/start_record.txt $(CHECK_PNR) scripts/eco_check.tcl
 	DB=$(ECO_RESULTS)/6_final.odb START=$(ECO_BUILD)/start_record.txt BANNED=$(ECO_KIT)/dont_use.txt LIMIT_PCT=3 \
 	    $(CHECK_PNR) scripts/eco_check.tcl
 	DB=$(ECO_RESULTS)/6_final.odb LIMIT_PCT=8 BANNED_LIMIT=0 $(CHECK_PNR) scripts/hold_share.tcl
 	$(call run_equivalence,$(ECO_BUILD)/equiv,$(ECO_VIEWS)/6_final_functional.v)
+	RESET_X_OUT=$(ECO_BUILD)/reset_x scripts/reset_x_check.sh $(ECO_VIEWS)/6_final.v
+	SCAN_SHIFT_OUT=$(ECO_BUILD)/scan_shift scripts/scan_shift.sh $(ECO_VIEWS)/6_final.v $(ECO_START)/scan_chains.rpt
 
 eco-signoff: eco
 	status=0; \
