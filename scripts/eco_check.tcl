@@ -3,8 +3,9 @@
 # ==============================================================================
 # DB names a database. With RECORD set, its cells, macros, pins and grid
 # shapes are written to that file and nothing is judged. With START set to
-# such a file of the frozen layout, DB is judged against it: BANNED names the
-# kit update's dont-use list, LIMIT_PCT (3) bounds the changed instances.
+# such a file of the frozen layout, DB is judged against it. BANNED names the
+# kit update's dont-use list, and LIMIT_PCT (default 3) bounds the share of
+# instances changed beyond the banned ones.
 
 proc fail {text} {
     puts "eco_check: FAIL $text"
@@ -219,8 +220,8 @@ foreach kind {macro pin grid} {
 }
 
 puts "FIGURE eco_banned_instances [llength $banned_left]"
-puts "FIGURE eco_changed_instances [llength $changed]"
-puts "FIGURE eco_changed_pct [format %.2f $share]"
+puts "FIGURE eco_changed_beyond_banned [llength $changed]"
+puts "FIGURE eco_changed_beyond_banned_pct [format %.2f $share]"
 
 if {[llength $banned_left] > 0} {
     lappend faults "[llength $banned_left] banned instances left"
