@@ -1,5 +1,5 @@
 # ==============================================================================
-# spoil_layout.tcl    ECO layout with a banned cell and a moved pin
+# spoil_layout.tcl    ECO layout with a banned cell and moved objects
 # ==============================================================================
 # DB is the ECO database and OUT the spoiled copy, on which
 # scripts/eco_check.tcl must fail.
@@ -14,6 +14,19 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8"} {
         $inst swapMaster $banned
         puts "spoil_layout: [$inst getName] is clkbuf_16 again"
+        break
+    }
+}
+
+# ------------------------------------------------------------------------------
+# One register a site to the left
+# ------------------------------------------------------------------------------
+set site [[lindex [$block getRows] 0] getSite]
+foreach inst [$block getInsts] {
+    if {[string match *__sdfxtp_* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x - [$site getWidth]}] $y
+        puts "spoil_layout: [$inst getName] moved one site"
         break
     }
 }

@@ -204,7 +204,7 @@ foreach name $banned_left { puts "    $name" }
 foreach kind {added removed resized moved} {
     puts [format "  %-34s %8d" "cells $kind beyond the banned" [dict get $counts $kind]]
 }
-puts [format "  %-34s %8d  (%.2f %%, limit %.1f %%)" "changed beyond the banned" [llength $changed] $share $limit_pct]
+puts [format "  %-34s %8d  (%.3f %%, limit %.1f %%)" "changed beyond the banned" [llength $changed] $share $limit_pct]
 
 set faults {}
 foreach kind {macro pin grid} {
@@ -221,13 +221,13 @@ foreach kind {macro pin grid} {
 
 puts "FIGURE eco_banned_instances [llength $banned_left]"
 puts "FIGURE eco_changed_beyond_banned [llength $changed]"
-puts "FIGURE eco_changed_beyond_banned_pct [format %.2f $share]"
+puts "FIGURE eco_changed_beyond_banned_pct [format %.3f $share]"
 
 if {[llength $banned_left] > 0} {
     lappend faults "[llength $banned_left] banned instances left"
 }
 if {$share > $limit_pct} {
-    lappend faults [format "%.2f %% of the instances changed beyond the banned ones, over %.1f %%" $share $limit_pct]
+    lappend faults [format "%.3f %% of the instances changed beyond the banned ones, over %.1f %%" $share $limit_pct]
 }
 if {[llength $faults] > 0} {
     fail [join $faults "; "]
