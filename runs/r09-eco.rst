@@ -104,10 +104,14 @@ Scan shift                  pass through all eight chains
 ==========================  ==================================================
 
 The ECO check was seen to fail on a spoiled copy of the ECO layout
-(``eco/spoil_layout.tcl``), in which one clkbuf_8 was set back to clkbuf_16
-and the det_valid pin moved two met3 tracks: ``eco_check: FAIL 2 pin shapes
-differ from the start; 1 banned instances left``. Its 3% limit was not seen
-to fail, since no input changed that many cells. The hold repair and setup
-repair steps of the round did not run, because nothing missed, and the
-delay-cell map was exercised by one cell only. Timing through the SRAMs rests
-on their typical view and is an estimate.
+(``eco/spoil_layout.tcl``), in which one clkbuf_8 was set back to clkbuf_16,
+one register moved one site and the det_valid pin moved two met3 tracks. It
+counted the moved register (``changed beyond the banned 1 (0.003 %, limit
+3.0 %)``) and ended ``eco_check: FAIL 2 pin shapes differ from the start; 1
+banned instances left``. With the limit set to 0% it failed on the share too.
+
+The hold and setup repair steps of the round did not run, because nothing
+missed, and the delay-cell map was exercised by one cell only. The clock pin
+slew keeps 11 ps to its limit after the swap to clkbuf_8, which leaves little
+room for a later change to the clock tree. Timing through the SRAMs rests on
+their typical view and is an estimate.
