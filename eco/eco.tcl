@@ -257,7 +257,7 @@ set hold_buffers_before [llength [get_cells -quiet hold*]]
 if {$hold < 0.0 || $setup < 0.0} {
     global_route -start_incremental
     if {$hold < 0.0} {
-        repair_timing -hold -hold_margin 0.0 -hold_missed_only
+        repair_timing -hold -hold_margin 0.0
     }
     if {$setup < 0.0} {
         repair_timing -setup -setup_margin 0.0
