@@ -228,6 +228,7 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	for check in reset-x scan-shift utilization hold-share port-skew; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
 	exit $$status
 
 # Front end's adaptation latency test
@@ -278,7 +279,7 @@ ECO_INPUTS   = eco/kit_update.tcl eco/eco.tcl flow/padding.tcl $(SDC_FILES)
 ECO_ORFS     = $(ORFS) WORK_HOME=$(RDC_ROOT)/$(ECO_WORK) FLOW_VARIANT=eco \
                RCX_RULES=$(RDC_ROOT)/$(ECO_KIT)/rcx_patterns.rules
 
-.PHONY: eco eco-check eco-signoff
+.PHONY: eco eco-check eco-signoff eco-views
 
 $(ECO_STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D)
@@ -326,3 +327,13 @@ eco-signoff: eco
 	signoff run signoff/clarence_rdc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory eco-check || { echo "make eco-signoff: eco-check failed"; status=1; }; \
 	exit $$status
+
+# Hand-off views of the ECO, extracted with the updated rules
+eco-views: eco
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	    DB=$(ECO_RESULTS)/6_final.odb CORNER=$$corner OUT=$(ECO_VIEWS) SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
+	        RCX_RULES=$(ECO_KIT)/rcx_patterns.rules $(PNR) flow/abstract.tcl \
+	        > $(ECO_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	done

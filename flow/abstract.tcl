@@ -17,7 +17,13 @@ read_sdc constraints/clarence_rdc_func.sdc
 # ------------------------------------------------------------------------------
 # Parasitics and timing model
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# RCX_RULES names the ECO's rules, with the late kit update's capacitance
+if {[info exists ::env(RCX_RULES)]} {
+    set rules $::env(RCX_RULES)
+} else {
+    set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+}
+extract_parasitics -ext_model_file $rules
 write_spef $out/clarence_rdc_$corner.spef
 read_spef $out/clarence_rdc_$corner.spef
 write_timing_model -library_name clarence_rdc_$corner $out/clarence_rdc_$corner.lib
