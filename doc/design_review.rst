@@ -128,7 +128,7 @@ been run yet.
        buffer is added only where a miss remains. The frozen design keeps its
        hold cells under 4% of cell area, and every run counts the instances
        the update bans.
-     - Hold-cell share script on every layout (0.09%, R05), counting the instances the update bans (9).
+     - Hold-cell share script on every layout (0.09%, R05 and R08). The ECO (R09) swapped the one banned delay cell, added no hold buffer and left the share at 0.09%.
    * - B3
      - Two 8x12 products and a partial sum in one stage take about 12.4 ns of
        cell delay at ss_100C_1v60, and the latency table had no spare edge.

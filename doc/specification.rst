@@ -327,11 +327,27 @@ tree, because the port budgets count from the mean clock arrival.
 8.3 ECO for the late kit update
 -------------------------------
 
-After the frozen design signs off, the late kit update is applied to a copy of
-the kit as a dont-use list (every dlygate4sd1 to 3, dlymetal6s2s to 6s,
-clkbuf_16, a2111oi and o2111ai cell) and met1 to met3 capacitance raised by
-12%. The ECO is a script on the routed frozen database. Banned delay cells are
-swapped one for one to the clkdlybuf4s cells, which the update keeps, and a
-buffer is added only where a hold miss remains at the fast corner. The ECO
-leaves no banned instance, changes no more than 3% of the instances beyond the
-banned ones and moves no macro, pin or grid shape.
+After the frozen design signs off, the late kit update is applied at run time
+to copies of the kit. It consists of a dont-use list of the 14 banned cells
+(every dlygate4sd1 to 3, dlymetal6s2s to 6s, clkbuf_16, a2111oi and o2111ai
+cell), the layer RC with met1 to met3 capacitance raised by 12%, and the kit's
+three extraction rule sets with the coupling and ground capacitance of met1 to
+met3 raised by 12%. The ECO is a script on a copy of the routed frozen
+database, written as a flow variant of its own with its GDS.
+
+Banned delay cells are swapped one for one to the clkdlybuf4s cell nearest in
+delay at ff_n40C_1v95, and clkbuf_16 to clkbuf_8 in place. An a2111oi has no
+allowed equivalent, so it is split into an a211oi followed by a nor2b, and an
+o2111ai into an o211ai followed by a nand2b, with D1 on the second stage. The
+second stage keeps the instance's name and place. Unchanged cells are locked
+while the new cells are legalized, and only the nets of changed cells are
+routed again. Hold is repaired at the fast corner and setup at the slow
+corner only where a miss remains.
+
+The ECO leaves no banned instance, changes no more than 3% of the instances
+beyond the banned ones and moves no macro, pin or grid shape. The project's
+ECO check measures the three conditions against the frozen database, and the
+sign-off configuration of the ECO keeps the ports, clock tree, placement, pins,
+pin order, outline and the met5 grid of the frozen layout. The split gates add
+a net inside each former cell, so the logic is compared by the equivalence
+check rather than kept cell for cell.

@@ -96,3 +96,12 @@ measured in that run.
      - 0
      - 0
      - 331,698
+   * - `R09 <r09-eco.rst>`_ (ECO)
+     - 13
+     - sign-off pass
+     - +0.760 (worst of both)
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 331,490

@@ -30,6 +30,13 @@ project's own checks (four-state reset, scan shift, utilization, hold-cell
 share, port-register skew, unit benches) passed on the same layout. Its main
 figures are in `runs/signoff.csv`.
 
+The ECO for the late kit update is signed off. Run R09 (commit 8c56bff, on the
+R08 layout) swapped the 41 banned instances, changed no other instance, moved
+no macro, pin or grid shape and added no hold buffer. Its own sign-off
+configuration, with the same limits and the updated capacitance, ended
+`SIGNOFF PASS clarence_rdc_eco: 30 passed`, and the project's ECO check,
+hold-cell share, equivalence, four-state reset and scan shift passed on it.
+
 ## Targets and results
 
 The following table compares the targets with the measured results. Each
@@ -46,18 +53,22 @@ figure names the run that made it (records in `runs/`).
 | Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.48% routed | R08 |
 | Layers | signals met1 to met4 | met1 to met4 only | R08 |
 | Static IR drop | 3% per rail | 0.044% (0.797 mV) | R08 |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area | R08 |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | R08, R09 |
 | Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9) | latency test |
 | ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06, R08 |
 | DRC, LVS, antennas | clean | 0 markers, pass, pass | R08 |
 | Coverage | 90% lines and branches | 98.0%, 96.3% | R08 |
 | Mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | R08 |
-| Late kit update | no banned instance after the ECO | 41 banned instances in the frozen layout, ECO below | R08 |
+| Late kit update | no banned instance after the ECO | 41 in the frozen layout, 0 after the ECO | R08, R09 |
+| ECO changes | at most 3% beyond the banned | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | R09 |
+| ECO timing | the same limits, met1 to met3 +12% | setup +0.760 ns at ss, hold +0.127 ns at ff | R09 |
 
 ## Open items
 
-- The ECO for the late kit update is not signed off. The frozen layout holds
-  41 instances that the update bans (R08).
+- The ECO swapped clkbuf_16 to clkbuf_8 in the clock trees, which raised the
+  clock skew from 0.226 to 0.402 ns and the clock slew at the typical corner
+  to 139 ps against 150 ps (R09). Both pass, but leave little room for later
+  changes to the trees.
 - Four mutants over all modules and one in control logic survive (R07, R08).
   Each changes nothing that a port shows in any case run so far, and the R07
   record gives the reason for each.
@@ -93,8 +104,10 @@ unit benches (`make unit`), which hold the directed cases of the second review.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
-utilization, hold-cell share, port-register skew). `make views` writes the
-hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC).
+utilization, hold-cell share, port-register skew), and then the ECO and its
+sign-off and checks (`make eco-signoff`). `make views` and `make eco-views`
+write the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) of
+the frozen design and of the ECO.
 
 The build needs these installed tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
