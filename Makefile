@@ -246,10 +246,13 @@ unit:
 # early sign-off. The function checks run beside the flow, since neither needs
 # the other's results, and their report is printed when both have ended.
 CI_FUNCTION = build/signoff/function
+# The flow through placement is done within a few minutes, and the mutant runs
+# then have the machine to themselves, so they take every core.
+CI_CORES ?= $(shell nproc)
 ci:
 	mkdir -p $(BUILD)
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
-	    -j $(SIGNOFF_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
 	for target in place check-constraints check-floorplan early equiv latency unit; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
