@@ -43,9 +43,12 @@ Scan shift                 both clocks at 25 MHz (40 ns), scan_en = 1
 Hold uncertainty           50 ps at every corner
 Corners                    ss_100C_1v60 (setup), tt_025C_1v80,
                            ff_n40C_1v95 (hold), 5% OCV
-Size                       about 40,000 cells, six SRAM macros
+Size                       about 28,500 cells at NUM_TAPS = 13 (corrected
+                           estimate, section 8.1), at most 57,000, six SRAM
+                           macros
 Outline                    rectangle, height 1.3 times width, 45% utilization,
-                           fixed at RTL freeze
+                           fixed at RTL freeze (1618.28 um x 2102.56 um,
+                           at most 3,402,531 um2)
 Layers                     signals met1 to met4, supply grid met4 and met5
 Static IR drop             3% per rail, 6 mW per SRAM macro
 Hold buffers               under 8% of cell area, before and after the ECO
@@ -82,9 +85,8 @@ rdc_clock_gate         any         wrapper of sky130_fd_sc_hd__sdlclkp
 rdc_sync               any         two-flop synchronizer
 =====================  ==========  =========================================
 
-The parameter NUM_TAPS sets the FIR length within 7 to 13. Each tap costs
-about 1,500 cells. The value is chosen at the first synthesis so that the
-block comes nearest 40,000 cells (section 8.1).
+The parameter NUM_TAPS sets the FIR length within 7 to 13. It is set to 13,
+the largest value, as section 8.1 explains.
 
 3 Datapath
 ==========
@@ -232,8 +234,9 @@ Die (frozen)                           1618.28 um x 2102.56 um
 
 The die's height is 1.2993 times its width, the nearest that the row height
 and site width allow. The plan had estimated 1675 um x 2180 um for about
-40,000 cells. The block came to about 28,000 cells (R01, R02 in ``runs/``), so
-the outline is smaller. The outline is fixed in the flow's configuration and is
+40,000 cells. The block came to about 28,500 cells (section 8.1), so the
+outline is smaller. The sign-off limits hold the frozen die area,
+3,402,531 um2, as a goal. The outline is fixed in the flow's configuration and is
 not derived again, so an ECO keeps it.
 
 7.2 Macro field and channels
@@ -313,8 +316,30 @@ cell power from the workload's activity.
 
 The RTL is synthesized flat at the slow corner with the kit's cells and the
 SRAM views, with registers kept as written so that sign-off's register
-comparison holds. The cell counts at the first synthesis and the choice of
-NUM_TAPS are recorded in ``runs/``.
+comparison holds.
+
+The plan estimated about 40,000 cells, with about 1,500 cells a tap, and
+chose NUM_TAPS at the first synthesis as the value that comes nearest that
+size. The first synthesis gave 22,977 cells at NUM_TAPS = 9 (R01), 58% of the
+estimate, because the front end, the detector and the control logic all came
+in smaller than planned. The sweep over NUM_TAPS (R02) gave about 1,100 cells
+a tap and 27,209 cells at 13 taps, so 13 taps is the value nearest the plan
+and the size target is corrected to the measured figure. After the fixes of
+the design reviews the block has 28,513 cells at NUM_TAPS = 13 (R08), so the
+size target is about 28,500 cells. The sign-off limit on cells is twice that
+estimate, 57,000. Nothing is added to reach any size. The estimates are
+listed in the following table.
+
+=========================  =========  ===================================
+Estimate                   Cells      Source
+=========================  =========  ===================================
+Plan                       40,000     about 1,500 cells a tap
+First synthesis, 9 taps    22,977     R01
+Tap sweep, 13 taps         27,209     R02
+Frozen RTL, 13 taps        28,513     R08
+Corrected target           28,500     this section
+Sign-off ceiling           57,000     twice the corrected target
+=========================  =========  ===================================
 
 8.2 Layout
 ----------

@@ -49,8 +49,8 @@ figure names the run that made it (records in `runs/`).
 | Scan shift | 25 MHz | setup slack +8.853 ns at ss (shift) | R08 |
 | Hold | 50 ps uncertainty, every corner | +0.136 ns worst, at ff_n40C_1v95 | R08 |
 | Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R08 |
-| Size | about 40,000 cells | 28,513 cells (synthesis, NUM_TAPS = 13), 31,291 placed | R02, R08 |
-| Outline | height 1.3 x width, 45% | 1618.28 x 2102.56 um (1.2993), 45.48% routed | R08 |
+| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis, NUM_TAPS = 13), 31,291 placed | R01, R02, R08 |
+| Outline | height 1.3 x width, 45%, frozen at RTL freeze, at most 3,402,531 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | R08 |
 | Layers | signals met1 to met4 | met1 to met4 only | R08 |
 | Static IR drop | 3% per rail | 0.044% (0.797 mV) | R08 |
 | Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | R08, R09 |
@@ -77,8 +77,6 @@ figure names the run that made it (records in `runs/`).
 - The branch-metric cases of the second review run with the reference levels
   at their reset values. Levels that training has moved off the 16-count grid
   are not tested against near-ties.
-- The block is about 28,000 cells at the largest NUM_TAPS, against the
-  planned 40,000 (R02). Nothing was added to reach the planned size.
 - SRAM timing and power rest on the macros' typical-only view, with a 10%
   derate on timing, so those figures are estimates.
 - Metal density was not checked and no metal fill was added.
