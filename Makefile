@@ -12,6 +12,8 @@ PDK_ROOT     ?= /opt/pdk
 NUM_TAPS     ?= 13
 FLOW_THREADS ?= 6
 SIGNOFF_CORES ?= 8
+# Extra sign-off options for both configurations, such as --record or --release
+SIGNOFF_FLAGS ?=
 
 BUILD    := build/flow
 STAMPS   := $(BUILD)/stamps
@@ -224,7 +226,7 @@ port-skew: $(RESULTS)/3_place.odb
 # and the target fails if any did.
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
-	signoff run signoff/clarence_rdc.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/clarence_rdc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in reset-x scan-shift utilization hold-share port-skew; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
@@ -240,6 +242,7 @@ latency:
 unit:
 	bash tests/unit/control_run.sh
 	bash tests/unit/detector.sh verilator
+	bash tests/unit/equalizer.sh verilator
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
@@ -327,7 +330,7 @@ eco-check: eco
 
 eco-signoff: eco
 	status=0; \
-	signoff run signoff/clarence_rdc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_BUILD)/signoff || status=1; \
+	signoff run signoff/clarence_rdc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory eco-check || { echo "make eco-signoff: eco-check failed"; status=1; }; \
 	exit $$status
 
