@@ -303,9 +303,12 @@ met5 straps. The supply pins are the met5 straps, where the chip grid joins.
 The met5 straps cross the macros and connect to the macros' met4 rings
 (vccd1 and vssd1). Signals use met1 to met4 only.
 
-The static IR-drop limit is 3% of the supply on each rail. The block is flat,
-so the whole 3% belongs to this level and no share is held for a parent. The
-sign-off power run takes 6 mW for each SRAM macro, as the limits state, and the
+The static IR-drop limit is 3% of the supply on each rail. The drops of the
+block and of the chip grid above it add, so the 3% is shared between the two
+levels. The block is signed off against the whole 3%, with its supply fed at
+every met5 pin, and its own drop (0.044% in R08) is what it takes from the
+budget. The rest is left to the chip grid, as the integration notes state in
+their section on power. The sign-off power run takes 6 mW for each SRAM macro, as the limits state, and the
 cell power from the workload's activity.
 
 8 Implementation flow
