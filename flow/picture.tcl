@@ -10,6 +10,16 @@ read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 read_def $::env(DEF)
 
+# The met5 straps are also the supply pins, and the viewer marks every pin
+# shape near its middle. At full size those marks overlap into a bright band
+# down the west macro column, so the supply pins are removed in this session
+# only. The straps stay, since they are wires of the supply nets as well.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
 set view       [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "floorplan"}]
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}]
 
