@@ -131,15 +131,79 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-VIEWS := $(BUILD)/views
-views: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	    DB=$(RESULTS)/6_final.odb CORNER=$$corner OUT=$(VIEWS) SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
-	        $(PNR) flow/abstract.tcl \
-	        > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+# Each corner is extracted from the DEF that sign-off reads, with the kit's
+# rules of that corner's RC and sign-off's via resistance, and its timing
+# model is written from that SPEF in a router session of its own. The
+# router's own extraction gave 5% more capacitance than sign-off's with the
+# same rules, so OpenROAD extracts.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDC     := $(wildcard constraints/views/*.sdc)
+VIEW_FILES   := clarence_rdc.gds clarence_rdc.lef clarence_rdc.v $(notdir $(VIEW_SDC)) \
+                $(foreach corner,$(VIEW_CORNERS),clarence_rdc_$(corner).lib clarence_rdc_$(corner).spef)
+KIT_RULES     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+PLATFORM_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef
+VIEW_LEFS     = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+# rc_set CORNER: the RC set that sign-off extracts at a corner
+rc_set = $(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom))
+
+# view_rules DIR, ODB, DEF, GDS, RULES, INPUTS: the views of one layout in DIR.
+# RULES is the path of the extraction rules without .max.calibre and the like,
+# and INPUTS the files that bring the layout and the rules.
+define view_rules
+$(1)/clarence_rdc_%.spef: $(6) $(SRAM_LEF) flow/parasitics.tcl
+	@mkdir -p $(1)
+	DEF=$(3) LEFS="$(VIEW_LEFS)" RULES=$(5).$$(call rc_set,$$*).calibre SPEF=$$@ PDK_ROOT=$(PDK_ROOT) \
+	    openroad -exit -no_init -threads 1 flow/parasitics.tcl > $(1)/parasitics_$$*.log 2>&1 \
+	    || { tail $(1)/parasitics_$$*.log; exit 1; }
+
+$(1)/clarence_rdc_%.lib: $(1)/clarence_rdc_%.spef $(6) $(SRAM_LIB) flow/abstract.tcl $(VIEW_SDC)
+	DB=$(2) CORNER=$$* SPEF=$$< OUT=$(1) SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) \
+	    $(PNR) flow/abstract.tcl > $(1)/abstract_$$*.log 2>&1 || { tail $(1)/abstract_$$*.log; exit 1; }
+
+$(1)/clarence_rdc.lef $(1)/clarence_rdc.v &: $(6) flow/abstract.tcl
+	@mkdir -p $(1)
+	DB=$(2) OUT=$(1) $(PNR) flow/abstract.tcl > $(1)/abstract.log 2>&1 || { tail $(1)/abstract.log; exit 1; }
+
+$(1)/clarence_rdc.gds: $(6)
+	@mkdir -p $(1)
+	cp $(4) $$@
+
+$(1)/%.sdc: constraints/views/%.sdc
+	@mkdir -p $(1)
+	cp $$< $$@
+endef
+
+# The final step writes the database and the DEF beside the GDS.
+$(eval $(call view_rules,$(VIEWS),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds,$(KIT_RULES),$(RESULTS)/6_final.gds))
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# view_check DIR, ODB, WORK: each corner's timing model in DIR, in a wrapper,
+# against the flat layout ODB on the same SPEF and constraints, and the LEF
+# abstract against its pins. Every corner runs, and the check fails if any did.
+define view_check
+	@rm -rf $(3) && mkdir -p $(3)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    common="CORNER=$$corner RECORD=$(3)/flat_$$corner.txt PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)"; \
+	    env $$common DB=$(2) SPEF=$(1)/clarence_rdc_$$corner.spef SRAM_LIB=$(SRAM_LIB) \
+	        $(CHECK_PNR) scripts/view_check.tcl > $(3)/flat_$$corner.log 2>&1 \
+	        || { tail -3 $(3)/flat_$$corner.log; status=1; continue; }; \
+	    env $$common MODEL=$(1)/clarence_rdc_$$corner.lib LEF=$(1)/clarence_rdc.lef WORK=$(3) \
+	        $(CHECK_PNR) scripts/view_check.tcl > $(3)/model_$$corner.log 2>&1 && continue; \
+	    status=1; \
+	    grep '^  MISS' $(3)/model_$$corner.log | head -20; \
+	    tail -2 $(3)/model_$$corner.log; \
+	done; \
+	grep -h -E '^(  [a-z]|view_check|FIGURE)' $(foreach corner,$(VIEW_CORNERS),$(3)/model_$(corner).log); \
+	exit $$status
+endef
+
+.PHONY: view-check
+view-check: views
+	$(call view_check,$(VIEWS),$(RESULTS)/6_final.odb,$(BUILD)/view_check)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -227,7 +291,7 @@ port-skew: $(RESULTS)/3_place.odb
 signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
 	signoff run signoff/clarence_rdc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for check in reset-x scan-shift utilization hold-share port-skew; do \
+	for check in reset-x scan-shift utilization hold-share port-skew view-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
@@ -332,14 +396,16 @@ eco-signoff: eco
 	status=0; \
 	signoff run signoff/clarence_rdc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory eco-check || { echo "make eco-signoff: eco-check failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-view-check || { echo "make eco-signoff: eco-view-check failed"; status=1; }; \
 	exit $$status
 
-# Hand-off views of the ECO, extracted with the updated rules
-eco-views: eco
-	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	    DB=$(ECO_RESULTS)/6_final.odb CORNER=$$corner OUT=$(ECO_VIEWS) SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
-	        RCX_RULES=$(ECO_KIT)/rcx_patterns.rules $(PNR) flow/abstract.tcl \
-	        > $(ECO_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+# Hand-off views of the ECO, extracted with the updated rules that its
+# sign-off names for each corner
+ECO_RULES = $(ECO_KIT)/rules.openrcx.sky130A
+$(eval $(call view_rules,$(ECO_VIEWS),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.gds,$(ECO_RULES),$(ECO_RESULTS)/6_final.gds $(ECO_KIT)/dont_use.txt))
+
+eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
+
+.PHONY: eco-view-check
+eco-view-check: eco-views
+	$(call view_check,$(ECO_VIEWS),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/view_check)
