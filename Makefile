@@ -306,7 +306,7 @@ latency:
 unit:
 	bash tests/unit/control_run.sh
 	bash tests/unit/detector.sh verilator
-	bash tests/unit/equalizer.sh verilator
+	bash tests/unit/equalizer.sh verilator equalizer_limit_tb equalizer_fir_tb equalizer_lms_tb equalizer_collision_tb equalizer_step_tb
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the

@@ -5,19 +5,22 @@
 #
 # Usage: tests/unit/equalizer.sh [verilator|iverilog|all] [BENCH...]
 # RTL_DIR selects another copy of the RTL and TAPS the tap counts. Build files
-# go to build/frontend/.
+# go to build/equalizer/unit/ unless WORK_DIR names another folder.
 
 set -u
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$repo/rtl}
-work=${WORK_DIR:-$repo/build/frontend/unit}
+work=${WORK_DIR:-$repo/build/equalizer/unit}
 simulator=${1:-verilator}
 shift || true
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-    benches=(equalizer_limit_tb equalizer_fir_tb equalizer_lms_tb latency_tb)
+    benches=(equalizer_limit_tb equalizer_fir_tb equalizer_lms_tb equalizer_collision_tb equalizer_step_tb latency_tb)
 fi
+
+# A bench that has not finished by then counts as hung
+sim_limit=${SIM_TIMEOUT:-300}
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -28,7 +31,8 @@ if [ ! -f "$cells/sky130_fd_sc_hd.v" ] || [ ! -f "$cells/primitives.v" ]; then
     echo "FAIL no cell models under PDK_ROOT ($cells): 0 passed, 1 failed"
     exit 1
 fi
-sources=(rdc_equalizer.sv rdc_limit_eq.sv rdc_fir.sv rdc_lms.sv rdc_rll_slicer.sv rdc_clock_gate.sv)
+sources=(rdc_equalizer.sv rdc_limit_eq.sv rdc_fir.sv rdc_lms.sv rdc_rll_slicer.sv rdc_clock_gate.sv
+         rdc_regs.sv rdc_cfg_xfer.sv rdc_sync.sv)
 for file in "${sources[@]}"; do
     if [ ! -f "$rtl/$file" ]; then
         echo "FAIL missing $rtl/$file: 0 passed, 1 failed"
@@ -45,6 +49,7 @@ taps_for() {
     case $1 in
         latency_tb)         echo "7 9 13" ;;
         equalizer_limit_tb) echo "9" ;;
+        equalizer_step_tb)  echo "9 13" ;;
         *)                  echo "7 9 11 13" ;;
     esac
 }
@@ -52,6 +57,23 @@ taps_for() {
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+
+# The bench must end with its own PASS line and exit 0
+judge() {
+    local name=$1
+    local status=$2
+    local log=$3
+    grep -E "^(PASS|FAIL|MISMATCH|LATENCY)" "$log" | head -20
+    if [ "$status" -eq 124 ]; then
+        echo "FAIL $name: no end after ${sim_limit} s, see $log"
+        return 1
+    fi
+    if [ "$status" -ne 0 ] || ! grep -q "^PASS" "$log" || grep -q "^FAIL" "$log"; then
+        echo "FAIL $name: exit status $status, see $log"
+        return 1
+    fi
+    echo "PASS $name"
+}
 
 run_verilator() {
     local bench=$1
@@ -65,12 +87,8 @@ run_verilator() {
         echo "FAIL $bench NUM_TAPS=$taps: Verilator build failed, see $dir/build.log"
         return 1
     }
-    "$dir/sim" > "$dir/run.log" 2>&1
-    local status=$?
-    grep -E "^(PASS|FAIL|MISMATCH|LATENCY)" "$dir/run.log" | head -20
-    if [ $status -ne 0 ] || ! grep -q "^PASS" "$dir/run.log"; then
-        return 1
-    fi
+    timeout "$sim_limit" "$dir/sim" > "$dir/run.log" 2>&1
+    judge "$bench NUM_TAPS=$taps" $? "$dir/run.log"
 }
 
 run_iverilog() {
@@ -84,12 +102,8 @@ run_iverilog() {
         echo "FAIL $bench NUM_TAPS=$taps: Icarus build failed, see $dir/build.log"
         return 1
     }
-    vvp -n "$dir/sim.vvp" > "$dir/run.log" 2>&1
-    local status=$?
-    grep -E "^(PASS|FAIL|MISMATCH|LATENCY)" "$dir/run.log" | head -20
-    if [ $status -ne 0 ] || ! grep -q "^PASS" "$dir/run.log"; then
-        return 1
-    fi
+    timeout "$sim_limit" vvp -n "$dir/sim.vvp" > "$dir/run.log" 2>&1
+    judge "$bench NUM_TAPS=$taps" $? "$dir/run.log"
 }
 
 passes=0
@@ -101,6 +115,11 @@ case $simulator in
     *)         echo "FAIL unknown simulator $simulator: 0 passed, 1 failed"; exit 1 ;;
 esac
 
+# Builds and runs go side by side, JOBS at a time, and their output is printed
+# in order once all have ended.
+jobs=${JOBS:-4}
+mkdir -p "$work/jobs"
+names=()
 for sim in "${simulators[@]}"; do
     for bench in "${benches[@]}"; do
         if [ ! -f "$repo/tests/unit/$bench.sv" ]; then
@@ -109,14 +128,31 @@ for sim in "${simulators[@]}"; do
             continue
         fi
         for taps in $(taps_for "$bench"); do
-            echo "== $sim $bench NUM_TAPS=$taps"
-            if "run_$sim" "$bench" "$taps"; then
-                passes=$((passes + 1))
-            else
-                failures=$((failures + 1))
-            fi
+            name=${sim}_${bench}_$taps
+            names+=("$name")
+            rm -f "$work/jobs/$name.status"
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                wait -n || true
+            done
+            {
+                echo "== $sim $bench NUM_TAPS=$taps"
+                "run_$sim" "$bench" "$taps"
+                echo $? > "$work/jobs/$name.status"
+            } > "$work/jobs/$name.out" 2>&1 &
         done
     done
+done
+wait
+
+for name in "${names[@]}"; do
+    cat "$work/jobs/$name.out"
+    status=$(cat "$work/jobs/$name.status" 2>/dev/null)
+    if [ "$status" = "0" ]; then
+        passes=$((passes + 1))
+    else
+        [ -n "$status" ] || echo "FAIL $name: no exit status recorded"
+        failures=$((failures + 1))
+    fi
 done
 
 if [ $failures -ne 0 ] || [ $passes -eq 0 ]; then
