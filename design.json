@@ -55,7 +55,8 @@
       "+test=adapt",
       "+test=iso2t",
       "+test=settings",
-      "+test=noisy"
+      "+test=noisy",
+      "+test=held_sys_reset"
     ]
   },
   "spec": "doc/specification.rst",
