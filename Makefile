@@ -9,6 +9,7 @@ SHELL        := /bin/bash
 RDC_ROOT     := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
+PYTHON_EXE   ?= /opt/eda/bin/python3
 NUM_TAPS     ?= 13
 FLOW_THREADS ?= 6
 SIGNOFF_CORES ?= 8
@@ -70,7 +71,7 @@ $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCR
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk,))
 $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk,$(PNR_CTS_ARGS)))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk flow/global_route.tcl flow/padding.tcl,))
-$(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk,))
+$(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk flow/pin_shapes.py,))
 
 # ------------------------------------------------------------------------------
 # Kit views for the run
@@ -127,6 +128,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+	$(PYTHON_EXE) flow/pin_shapes.py $@
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -345,7 +347,7 @@ ECO_WORK    := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/sky130hd/clarence_rdc/eco
 ECO_LOGS    := $(ECO_WORK)/logs/sky130hd/clarence_rdc/eco
 ECO_REPORTS := $(ECO_WORK)/reports/sky130hd/clarence_rdc/eco
-ECO_INPUTS   = eco/kit_update.tcl eco/eco.tcl flow/padding.tcl $(SDC_FILES)
+ECO_INPUTS   = eco/kit_update.tcl eco/eco.tcl flow/padding.tcl flow/pin_shapes.py $(SDC_FILES)
 ECO_ORFS     = $(ORFS) WORK_HOME=$(RDC_ROOT)/$(ECO_WORK) FLOW_VARIANT=eco \
                RCX_RULES=$(RDC_ROOT)/$(ECO_KIT)/rcx_patterns.rules
 
@@ -374,6 +376,7 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/6_final.v
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
+	$(PYTHON_EXE) flow/pin_shapes.py $@
 
 $(ECO_VIEWS)/6_final.v: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ECO_VIEWS)
