@@ -207,6 +207,23 @@ endef
 view-check: views
 	$(call view_check,$(VIEWS),$(RESULTS)/6_final.odb,$(BUILD)/view_check)
 
+# Clock latency and port slack at each corner, on the views' SPEF, for the
+# integration notes
+define boundary_timing
+	for corner in $(VIEW_CORNERS); do \
+	    DB=$(2) SPEF=$(1)/clarence_rdc_$$corner.spef CORNER=$$corner SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) \
+	        $(CHECK_PNR) scripts/boundary_timing.tcl > $(3)_$$corner.log 2>&1 || { tail -3 $(3)_$$corner.log; exit 1; }; \
+	    grep -E '^(SLACK|LATENCY)' $(3)_$$corner.log; \
+	done
+endef
+
+.PHONY: boundary eco-boundary
+boundary: views
+	$(call boundary_timing,$(VIEWS),$(RESULTS)/6_final.odb,$(BUILD)/boundary)
+
+eco-boundary: eco-views
+	$(call boundary_timing,$(ECO_VIEWS),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/boundary)
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
