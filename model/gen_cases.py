@@ -12,6 +12,7 @@ from dataclasses import dataclass
 import numpy as np
 
 import channel
+import gen_detector_cases as directed
 import rdc_model as model
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -41,6 +42,7 @@ class Case:
     lms_mu: int = 1
     train_shift: int = 1
     amplitude: float = 72.0
+    samples: str = None
 
 
 CASES = [
@@ -54,6 +56,8 @@ CASES = [
          clip=39, lms_mu=2, train_shift=2, amplitude=80.0),
     Case("noisy", seed=106, data_lines=3700, lead_lines=256, snr_db=16.0, warmup_lines=1500,
          ctrl=5),
+    Case("directed", seed=0, data_lines=860, lead_lines=256, snr_db=None, samples="directed",
+         ctrl=1, clip=0, lms_mu=3),
 ]
 
 # host writes must be acknowledged this many lines before the data starts
@@ -84,7 +88,9 @@ def built_num_taps():
     return int(match.group(1))
 
 
-def stimulus(case):
+def stimulus(case, num_taps):
+    if case.samples:
+        return directed_stimulus(case, num_taps)
     rng = np.random.default_rng(case.seed)
     runs = iso2t_runs() if case.runs == "iso2t" else None
     bits = channel.rll_bits(2 * case.data_lines, rng, runs)
@@ -95,6 +101,17 @@ def stimulus(case):
     adc = lead + [int(v) for v in samples] + tail
     transmitted = [None] * len(lead) + [int(b) for b in bits] + [None] * len(tail)
     return adc, transmitted, link
+
+
+# Detector cases with hand-placed samples, taken unchanged by the datapath
+def directed_stimulus(case, num_taps):
+    settings = settings_for(case, num_taps)
+    samples, bits = directed.top_samples(case.samples, case.data_lines, settings, case.lead_lines)
+    lead = [0] * (2 * case.lead_lines)
+    tail = [0] * (2 * TAIL_LINES)
+    adc = lead + samples + tail
+    transmitted = [None] * len(lead) + list(bits) + [None] * len(tail)
+    return adc, transmitted, channel.Channel(snr_db=None)
 
 
 def settings_for(case, num_taps):
@@ -123,7 +140,7 @@ def settle_line(histories, first):
 
 
 def build(case, num_taps):
-    adc, transmitted, link = stimulus(case)
+    adc, transmitted, link = stimulus(case, num_taps)
     settings = settings_for(case, num_taps)
     timing = model.Timing(num_taps=settings.num_taps)
     cycles = len(adc) // 2
@@ -180,7 +197,7 @@ def build(case, num_taps):
         ("lms_mu", settings.lms_mu),
         ("train_shift", settings.train_shift),
         ("seed", case.seed),
-        ("snr_centi_db", round(case.snr_db * 100)),
+        ("snr_centi_db", round(case.snr_db * 100) if case.snr_db is not None else 0),
         ("density_centi", round(link.density * 100)),
         ("amplitude", round(link.amplitude)),
         ("asymmetry", round(case.asymmetry)),

@@ -432,3 +432,77 @@ def run(samples, settings=None, reference_bits=None, timing=None):
     transmitted NRZ bits (None where unknown) for counting early-decision errors.
     """
     return Datapath(samples, settings, reference_bits, timing).run()
+
+
+# =============================================================================
+# Detector alone
+# =============================================================================
+
+class DetectorTiming(Timing):
+    """Edges count from the detector input: pair k is its input at edge k."""
+
+    @property
+    def first_pair(self):
+        return 0
+
+    @property
+    def eq_edge(self):
+        return 0
+
+
+class Detector(Datapath):
+    """Detector from its input samples y', with host writes to the levels.
+
+    writes maps an edge to a list of (pattern, value). A write wins over the
+    training of that level registered at the same edge.
+    """
+
+    def __init__(self, samples, levels=None, train_en=True, train_shift=1, writes=None):
+        settings = Settings(lms_en=False, train_en=train_en, slicer_en=False,
+                            train_shift=train_shift, references=levels)
+        super().__init__(samples, settings, timing=DetectorTiming())
+        self.writes = {edge: list(entries) for edge, entries in (writes or {}).items()}
+        self.metric_history = {}
+        self.best_history = {}
+        self.trained = {}
+
+    def slice_pair(self, k):
+        sliced = [self.samples[2 * k], self.samples[2 * k + 1]]
+        for lane in range(2):
+            self.y[2 * k + lane] = sliced[lane]
+            self.y_sliced[2 * k + lane] = sliced[lane]
+        return sliced
+
+    def apply_training(self, k):
+        edges = set(e for e in self.pending_training if e <= k) | set(e for e in self.writes if e <= k)
+        for due in sorted(edges):
+            increments = {}
+            entries = self.pending_training.pop(due, [])
+            for index, value in entries:
+                step = shift_toward_zero(value - self.levels[index], 3 + self.settings.train_shift)
+                increments[index] = increments.get(index, 0) + step
+            written = dict(self.writes.pop(due, []))
+            self.trained[due] = [(index, shift_toward_zero(value - self.levels[index], 3 + self.settings.train_shift))
+                                 for index, value in entries]
+            for index, step in increments.items():
+                if index not in written:
+                    self.levels[index] = saturate(self.levels[index] + step, 10)
+            for index, value in written.items():
+                self.levels[index] = saturate(value, 10)
+
+    def acs_step(self, k, sliced):
+        super().acs_step(k, sliced)
+        self.metric_history[k] = list(self.metrics)
+        self.best_history[k] = self.best[k]
+
+
+def detect(samples, levels=None, train_en=True, train_shift=1, writes=None):
+    """Run the detector alone over its input samples, lane 0 first.
+
+    Returns the Result with early levels, final bits and the levels that the
+    branch metrics of each pair see, and the detector with the path metrics
+    after each step (metric_history) and, per training edge, each update as
+    (pattern, increment) in trained.
+    """
+    detector = Detector(samples, levels, train_en, train_shift, writes)
+    return detector.run(), detector

@@ -16,7 +16,9 @@ simulator=${1:-verilator}
 shift || true
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(detector_acs_tb:0 detector_tb:0 detector_tb:1 detector_tb:2)
+    runs=(detector_acs_tb:0 detector_tb:0 detector_tb:1 detector_tb:2
+          detector_model_tb:0 detector_model_tb:1 detector_model_tb:2 detector_model_tb:3
+          detector_model_tb:4)
 fi
 
 # ----------------------------------------------------------------------------
@@ -64,7 +66,7 @@ run_verilator() {
         echo "FAIL $bench case $case: Verilator build failed, see $dir/build.log"
         return 1
     }
-    timeout 600 "$dir/sim" > "$dir/run.log" 2>&1
+    timeout 600 "$dir/sim" +case_dir="$repo/tests/cases" > "$dir/run.log" 2>&1
     check_log "$dir/run.log" $?
 }
 
@@ -79,7 +81,7 @@ run_iverilog() {
         echo "FAIL $bench case $case: Icarus build failed, see $dir/build.log"
         return 1
     }
-    timeout 1200 vvp -n "$dir/sim.vvp" > "$dir/run.log" 2>&1
+    timeout 1200 vvp -n "$dir/sim.vvp" +case_dir="$repo/tests/cases" > "$dir/run.log" 2>&1
     check_log "$dir/run.log" $?
 }
 
