@@ -50,7 +50,7 @@ ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WOR
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
 .PHONY: all synth floorplan place cts route gds views signoff ci equiv early check-floorplan check-constraints latency unit timing picture sweep sweep-one clean FORCE
-.PHONY: reset-x scan-shift utilization hold-share port-skew
+.PHONY: reset-x scan-shift utilization hold-share port-skew model-check
 all: gds
 
 # ------------------------------------------------------------------------------
@@ -320,6 +320,12 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 latency:
 	bash tests/unit/latency.sh
 
+# Generated cases against the reference model, and the model's self-test
+model-check:
+	python3 model/selftest.py
+	python3 model/gen_cases.py --check
+	python3 model/gen_detector_cases.py --check
+
 # Unit benches of the control logic and the detector, with the directed cases
 # of the resets, handshakes and branch metrics
 unit:
@@ -340,7 +346,7 @@ ci:
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
 	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	for target in place check-constraints check-floorplan early equiv latency unit; do \
+	for target in place check-constraints check-floorplan early equiv latency unit model-check; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
