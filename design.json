@@ -50,13 +50,12 @@
       "+test=commands",
       "+test=ch_reset",
       "+test=ch_reset_short",
-      "+test=sys_reset",
+      "+test=sys_reset +then=held_sys_reset",
       "+test=ecc",
       "+test=adapt",
       "+test=iso2t",
-      "+test=settings",
-      "+test=noisy",
-      "+test=held_sys_reset"
+      "+test=settings +then=directed",
+      "+test=noisy"
     ]
   },
   "spec": "doc/specification.rst",
