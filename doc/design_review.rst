@@ -224,3 +224,103 @@ which its priority rule closes.
      - Control unit bench and bench run ch_reset: READs and WRITEs cut by a
        ch reset at offsets a third of a ch_clk period apart give the right
        value with status 0 or status 4, on both designs.
+
+3 Closure before hand-off
+=========================
+
+Before hand-off, every row of the interface document's table of concurrent
+requests (section 6.4) that no run checked, and every mutant that survived
+the sign-off bench, was given a directed test exact to the cycle. None of
+the tests failed on the design as frozen, so no fix followed. The following
+table gives each case, the outcome stated for it, and the test that covers
+it. The unit benches run in ``make unit``, the bench runs in the sign-off
+bench, and both in continuous integration. Each test was seen to fail on a
+copy of the RTL with the fault or the mutant put in by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 27 38
+
+   * - Id
+     - Case
+     - Stated outcome
+     - Cover
+   * - C1
+     - Host write to a coefficient in the cycle in which LMS updates it,
+       and in the cycles just before and after
+     - the host value wins, the step of that cycle is lost, and LMS goes on
+       from the written value
+     - Equalizer unit bench ``equalizer_collision_tb``: taps M, M+1, 0 and
+       N-1 at two step sizes, writes before, on and after the first, middle
+       and last step, every coefficient checked at every edge, at 7, 9, 11
+       and 13 taps. Fails when adaptation wins or the step is kept.
+   * - C2
+     - Host write to a reference level in the cycle in which training
+       updates it, before and after it, and at a double update
+     - the host value wins and training goes on from it; two updates in one
+       cycle add both increments, each from the old value
+     - Detector unit bench ``detector_model_tb`` case 2, every level checked
+       at every edge against the model. Fails when training wins, and when a
+       double update adds one increment (which case 1 of ``detector_tb``
+       did not see).
+   * - C3
+     - OVERFLOW saturation, and a drop in the cycle of a WRITE or a READ of
+       OVERFLOW
+     - the count stops at 0xFFFF and stays, the newest words are dropped;
+       the WRITE clears and the drop is counted (reads 1); the READ returns
+       the count before the drop
+     - Control unit bench ``control_overflow_tb``, with the oldest 17 words
+       delivered in order and 14 drop offsets for each command. Fails with
+       the saturation removed, a full FIFO that overwrites, and either
+       command rule changed.
+   * - C4
+     - Held-register WRITE whose transfer a ch reset cuts
+     - status 0, the sys copy holds the value, and the ch copy takes it
+       with the held set sent after the reset
+     - Control unit bench ``control_held_tb``: ch resets 0 to 200 ns after
+       the header for CTRL, CLIP and STEP, 24 of them in the cut branch,
+       the ch copy checked cycle by cycle. Fails when that branch answers
+       status 4.
+   * - C5
+     - Branch-metric near-ties with trained levels off the 16-count grid
+     - decoded as the reference model decodes them
+     - Detector unit bench ``detector_model_tb`` case 3: six one-bit edge
+       shifts meeting the right path at gaps of 0, +1 and -1 counts, bits,
+       metrics and levels equal to the model.
+   * - M6
+     - Mutant 6: bit 0 of state 8's metric inverted in the compare of
+       states 4 and 8 in the best-state search
+     - the lower state wins an exact tie
+     - Detector unit bench ``detector_model_tb`` case 0 (exact ties at the
+       minimum at three pairs) and bench case ``directed``, in which the tie
+       reaches the early decision and moves the coefficients.
+   * - M8
+     - Mutant 8: the STEP register's clock gate clocked by the inverted
+       sys_clk
+     - STEP changes at the edge that ends its WRITE
+     - Equalizer unit bench ``equalizer_step_tb`` samples STEP before every
+       sys_clk edge. No port can show this mutant: STEP is loaded half a
+       cycle early, and its only readers, the transfer and a later READ,
+       take it one or more edges after both versions hold the new value.
+   * - M16
+     - Mutant 16: the branch-metric limit 64 read as 96 in lane 0
+     - a branch 64 counts or more from its level gives 255
+     - Detector unit bench ``detector_model_tb`` case 1 (samples 64 above a
+       level in both lanes) and bench case ``directed``. Case 2 of
+       ``detector_tb`` missed it, because its only such branch was the
+       survivor of no state.
+   * - M21
+     - Mutant 21: metric_valid in the detector without its reset
+     - none at the ports
+     - No input sequence in mode func shows it. The detector's reset rises
+       only at a ch_clk edge after at least seven edges low, at which
+       eq_valid is 0, so metric_valid is 0 from the release on. Only
+       scan_mode rising while the reset is held shows it at the detector's
+       ports (unit case 4), and none of that reaches a block port.
+   * - M101
+     - Mutant 101: the ch configuration copy's gate open in every cycle
+     - the ch copy keeps the held set through a sys reset until the
+       transfer after it
+     - Bench run held_sys_reset (after sys_reset in its run): CTRL written
+       0, a sys reset through the data, every coefficient still at reset.
+       Control unit bench ``control_held_tb`` too.
