@@ -105,3 +105,12 @@ measured in that run.
      - 0
      - 0
      - 331,490
+   * - `R10 <r10-closure.rst>`_ (both)
+     - 13
+     - sign-off pass
+     - +0.906 / +0.760 (frozen / ECO)
+     - 0
+     - +0.136 / +0.127
+     - 0
+     - 0
+     - 331,698 / 331,490
