@@ -114,3 +114,12 @@ measured in that run.
      - 0
      - 0
      - 331,698 / 331,490
+   * - `R11 <r11-release.rst>`_ (both, release)
+     - 13
+     - sign-off pass with the release bars
+     - +0.906 / +0.760 (frozen / ECO)
+     - 0
+     - +0.136 / +0.127
+     - 0
+     - 0
+     - 331,698 / 331,490
