@@ -18,8 +18,10 @@ interface document (Clarence-RDC interface, ports and registers).
 Chip integration receives two builds of the block. The frozen design is built
 and signed off on the kit as released. The ECO is built on the late
 kit update, which bans 14 cells and raises met1 to met3 capacitance by 12%,
-and is signed off with the same limits. Run R10 signed off both, and its
-figures are used below. The ECO moves no macro, pin
+and is signed off with the same limits. These notes belong to Release 1.0,
+whose release run R11 built both from a clean checkout and signed them off
+with the release bars, and its figures are used below. R11 gave the layouts
+and figures of the earlier run R10 unchanged. The ECO moves no macro, pin
 or grid shape, so the outline, pins and supply straps below hold for both
 builds. Its netlist, timing and parasitics differ, and every figure below
 names the run it belongs to.
@@ -68,7 +70,7 @@ south   met2   ecc_s_data[127:0]   128    1017.29 to 1098.25
 ======  =====  ==================  =====  =====================
 
 The supply pins VDD and VSS are the met5 straps of section 3. The positions
-were read from the final DEF of R10 and agree with the abstract LEF of the
+were read from the final DEF of R11 and agree with the abstract LEF of the
 views.
 
 3 Power grid
@@ -151,7 +153,7 @@ on ch_clk and 517 on sys_clk). The minimum and maximum also cover the twelve
 SRAM clock pins of ch_clk.
 
 =======  ============  ======================  ======================
-Clock    Corner        Frozen (R10)            ECO (R10)
+Clock    Corner        Frozen (R11)            ECO (R11)
                        min / mean / max        min / mean / max
                        (ns)                    (ns)
 =======  ============  ======================  ======================
@@ -164,11 +166,11 @@ sys_clk  ff_n40C_1v95  0.503 / 0.517 / 0.530   0.513 / 0.527 / 0.550
 =======  ============  ======================  ======================
 
 These figures were measured by ``make boundary`` and ``make eco-boundary`` on
-the final layouts of R10 with the SPEF of the views, in mode func with
+the final layouts of R11 with the SPEF of the views, in mode func with
 propagated clocks. Each SPEF is extracted with the kit's rules of its corner,
 as the sign-off extracts. The figures are the rising-edge arrivals at the
 register and SRAM clock pins. The ch_clk means at ss_100C_1v60 agree
-with the sign-off's clock latencies of 2.49 ns and 2.58 ns in R10. The
+with the sign-off's clock latencies of 2.49 ns and 2.58 ns in R11. The
 ECO's clock trees are slower because the clock buffers that the kit update
 bans (clkbuf_16) were swapped to clkbuf_8.
 
@@ -214,7 +216,7 @@ block, so a sys or ch reset drops no beat.
 The budgets of the bus are listed in the following table. They are external
 delays on sys_clk at 20 ns, counted from the block's mean sys_clk arrival
 (section 4.2), with a sky130_fd_sc_hd__buf_4 driving each input and 15 fF on
-each output. The slacks were measured by ``make boundary`` on the frozen layout of R10 with the SPEF
+each output. The slacks were measured by ``make boundary`` on the frozen layout of R11 with the SPEF
 of the views, the setup slack at ss_100C_1v60 and the hold slack at
 ff_n40C_1v95.
 
@@ -243,7 +245,7 @@ The chains are listed in the following table. The ECO leaves them as stitched,
 so both builds have the same chains.
 
 =====  =======  ===========  ============  ============
-Chain  Clock    Input        Output        Length (R10)
+Chain  Clock    Input        Output        Length (R11)
 =====  =======  ===========  ============  ============
 0      ch_clk   scan_in[0]   scan_out[0]   631
 1      ch_clk   scan_in[1]   scan_out[1]   629
@@ -269,7 +271,7 @@ Static drops of the block and of the chip grid add, and the limit of 3% per
 rail covers both. The figures are listed in the following table.
 
 ==============================  ===========================  ===========
-Figure                          Frozen (R10)                 ECO (R10)
+Figure                          Frozen (R11)                 ECO (R11)
 ==============================  ===========================  ===========
 Power on the workload           91.9 mW                      92.7 mW
 Static IR drop, worst rail      0.797 mV (0.044%)            0.044%
