@@ -23,9 +23,9 @@ the run records.
 ![Routed layout](runs/r11-layout.png)
 
 The picture shows the routed frozen layout of the release run R11 with the
-colours of its layers: met1 red, met2 green, met3 yellow-green, met4 pink and the met5 supply
-straps blue, with cell and macro outlines grey. The west part holds the
-datapath, the six SRAMs stand in two columns on the east side, and the ECC
+colours of its layers: met1 red, met2 green, met3 yellow-green, met4 pink and
+the met5 supply straps blue, with cell and macro outlines grey. The west part
+holds the datapath, the six SRAMs stand in two columns on the east side, and the ECC
 bus runs north to south in the channel between the columns. Earlier pictures
 showed a bright vertical line through the west macro column. It was no layout
 shape but the viewer's markers of the 152 met5 supply pins, which all have
