@@ -17,6 +17,9 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 BUILD    := build/flow
+# The flow configuration; the compact derivative runs this Makefile with its own
+# configuration and build folder (see its section at the end).
+FLOW_CONFIG ?= flow/config.mk
 STAMPS   := $(BUILD)/stamps
 KIT      := $(BUILD)/kit
 SYNTH_DIR = $(BUILD)/synth
@@ -44,8 +47,27 @@ SYNTH_DONT_USE = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefil
 include tools/flow.mk
 include tools/checks.mk
 
-ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/flow/config.mk WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
-            RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
+# ------------------------------------------------------------------------------
+# Compact derivative settings
+# ------------------------------------------------------------------------------
+# With COMPACT=1 (set by the compact-* targets) the stages hash the
+# derivative's own files too, synthesis waits for the updated kit, and the
+# views, checks and sign-off folder take the derivative's settings. Without
+# it every list below is empty and the released builds hash as before.
+ifeq ($(COMPACT),1)
+FLOW_EXTRA_INPUTS  = flow/compact.mk flow/compact_post_tapcell.tcl flow/ecc_stages.tcl eco/kit_update.tcl
+KIT_UPDATE         = $(KIT)/dont_use.txt
+KIT_RULES          = $(RDC_ROOT)/$(KIT)/rules.openrcx.sky130A
+SIGNOFF_OUT        = $(BUILD)/signoff
+HOLD_SHARE_LIMITS  = LIMIT_PCT=8 BANNED_LIMIT=0
+UTILIZATION_LIMITS = UTILIZATION_MIN_PCT=70
+CHECK_OUTPUTS      = RESET_X_OUT=$(BUILD)/checks/reset_x SCAN_SHIFT_OUT=$(BUILD)/checks/scan_shift
+RC_PLATFORM        = $(BUILD)/platform
+endif
+
+ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
+            RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) RDC_PLATFORM=$(RDC_ROOT)/$(BUILD)/platform \
+            NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
             CTS_ARGS='$(PNR_CTS_ARGS)'
 ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 
@@ -66,12 +88,12 @@ $(STAMPS)/$(1).sha: FORCE $(filter $(STAMPS)/%,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk,$(NUM_TAPS) $(RTL)))
-$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),))
-$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk,))
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk,$(PNR_CTS_ARGS)))
-$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk flow/global_route.tcl flow/padding.tcl,))
-$(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk flow/pin_shapes.py,))
+$(eval $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(FLOW_EXTRA_INPUTS),$(NUM_TAPS) $(RTL)))
+$(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(FLOW_EXTRA_INPUTS),))
+$(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk $(FLOW_EXTRA_INPUTS),))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk $(FLOW_EXTRA_INPUTS),$(PNR_CTS_ARGS)))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk flow/global_route.tcl flow/padding.tcl $(FLOW_EXTRA_INPUTS),))
+$(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk flow/pin_shapes.py $(FLOW_EXTRA_INPUTS),))
 
 # ------------------------------------------------------------------------------
 # Kit views for the run
@@ -94,7 +116,7 @@ $(SRAM_LEF): $(KIT_REF)/sky130_sram_macros/lef/$(SRAM_NAME).lef
 # Stages
 # ------------------------------------------------------------------------------
 synth: $(RESULTS)/1_synth.odb
-$(SYNTH_DIR)/clarence_rdc.v: $(STAMPS)/synth.sha $(SRAM_LIB)
+$(SYNTH_DIR)/clarence_rdc.v: $(STAMPS)/synth.sha $(SRAM_LIB) $(KIT_UPDATE)
 	@test -n "$(RTL)" || { echo "no RTL sources"; exit 1; }
 	$(call run_synthesis,$(SYNTH_DIR))
 
@@ -143,7 +165,7 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC     := $(wildcard constraints/views/*.sdc)
 VIEW_FILES   := clarence_rdc.gds clarence_rdc.lef clarence_rdc.v $(notdir $(VIEW_SDC)) \
                 $(foreach corner,$(VIEW_CORNERS),clarence_rdc_$(corner).lib clarence_rdc_$(corner).spef)
-KIT_RULES     = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+KIT_RULES    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 PLATFORM_LEF  = $(FLOW_HOME)/platforms/sky130hd/lef
 VIEW_LEFS     = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
 
@@ -178,7 +200,7 @@ $(1)/%.sdc: constraints/views/%.sdc
 endef
 
 # The final step writes the database and the DEF beside the GDS.
-$(eval $(call view_rules,$(VIEWS),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds,$(KIT_RULES),$(RESULTS)/6_final.gds))
+$(eval $(call view_rules,$(VIEWS),$(RESULTS)/6_final.odb,$(RESULTS)/6_final.def,$(RESULTS)/6_final.gds,$(KIT_RULES),$(RESULTS)/6_final.gds $(KIT_UPDATE)))
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
@@ -242,12 +264,13 @@ check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	        $(PNR) scripts/check_constraints.tcl || exit 1; \
 	done
 
-# Setup and hold of the placed and clock-tree stages, at the slow and fast corners
+# Setup and hold of the placed, clock-tree and routed stages, at the slow and
+# fast corners, with estimated wires
 timing: $(RESULTS)/3_place.odb $(SRAM_LIB)
-	for stage in 3_place 4_cts; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	for stage in 3_place 4_cts 5_route; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    test -f $(RESULTS)/$$stage.odb || continue; \
 	    DB=$(RESULTS)/$$stage.odb SDC=constraints/clarence_rdc_func.sdc CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
-	        FLOW_HOME=$(FLOW_HOME) $(PNR) flow/report_timing.tcl > $(BUILD)/timing_$${stage}_$$corner.rpt 2>&1 || exit 1; \
+	        FLOW_HOME=$(FLOW_HOME) RC_PLATFORM=$(RC_PLATFORM) $(PNR) flow/report_timing.tcl > $(BUILD)/timing_$${stage}_$$corner.rpt 2>&1 || exit 1; \
 	    echo "$$stage $$corner"; grep "worst slack" $(BUILD)/timing_$${stage}_$$corner.rpt; \
 	done; done
 
@@ -268,26 +291,26 @@ sweep-one:
 # ------------------------------------------------------------------------------
 CHAIN_REPORT = $(RESULTS)/scan_chains.rpt
 CORNER_NAMES = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-SIGNOFF_OUT  = build/signoff/clarence_rdc
+SIGNOFF_OUT ?= build/signoff/clarence_rdc
 
 # Four-state reset check on the RTL, the synthesized netlist and, once it
 # exists, the final one.
 reset-x: $(SYNTH_DIR)/clarence_rdc.v
-	scripts/reset_x_check.sh
-	scripts/reset_x_check.sh $(SYNTH_DIR)/clarence_rdc.v
-	if [ -f $(RESULTS)/6_final.v ]; then scripts/reset_x_check.sh $(RESULTS)/6_final.v; fi
+	$(CHECK_OUTPUTS) scripts/reset_x_check.sh
+	$(CHECK_OUTPUTS) scripts/reset_x_check.sh $(SYNTH_DIR)/clarence_rdc.v
+	if [ -f $(RESULTS)/6_final.v ]; then $(CHECK_OUTPUTS) scripts/reset_x_check.sh $(RESULTS)/6_final.v; fi
 
 scan-shift: $(RESULTS)/3_place.v
-	scripts/scan_shift.sh $(RESULTS)/3_place.v $(CHAIN_REPORT)
-	if [ -f $(RESULTS)/6_final.v ]; then scripts/scan_shift.sh $(RESULTS)/6_final.v $(CHAIN_REPORT); fi
+	$(CHECK_OUTPUTS) scripts/scan_shift.sh $(RESULTS)/3_place.v $(CHAIN_REPORT)
+	if [ -f $(RESULTS)/6_final.v ]; then $(CHECK_OUTPUTS) scripts/scan_shift.sh $(RESULTS)/6_final.v $(CHAIN_REPORT); fi
 
 utilization: $(RESULTS)/2_floorplan.odb
-	DB=$(RESULTS)/2_floorplan.odb $(CHECK_PNR) scripts/utilization.tcl
+	DB=$(RESULTS)/2_floorplan.odb $(UTILIZATION_LIMITS) $(CHECK_PNR) scripts/utilization.tcl
 
 hold-share: $(RESULTS)/3_place.odb
 	for stage in 3_place 5_route 6_final; do \
 	    test -f $(RESULTS)/$$stage.odb || continue; \
-	    DB=$(RESULTS)/$$stage.odb $(CHECK_PNR) scripts/hold_share.tcl || exit 1; \
+	    DB=$(RESULTS)/$$stage.odb $(HOLD_SHARE_LIMITS) $(CHECK_PNR) scripts/hold_share.tcl || exit 1; \
 	done
 
 # Placed with estimated wires, and routed with the sign-off extraction of
@@ -314,6 +337,7 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory compact-signoff || { echo "make signoff: the compact derivative's sign-off failed"; status=1; }; \
 	exit $$status
 
 # Front end's adaptation latency test
@@ -435,3 +459,50 @@ eco-views: $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
 .PHONY: eco-view-check
 eco-view-check: eco-views
 	$(call view_check,$(ECO_VIEWS),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/view_check)
+
+# ------------------------------------------------------------------------------
+# Compact derivative on the late kit update
+# ------------------------------------------------------------------------------
+# The released RTL laid out natively on the updated kit in the compact
+# outline, a third build beside the frozen design and its ECO. Its targets run
+# this Makefile again with the derivative's configuration and build folder,
+# so that nothing of the released builds is read or written: compact-place,
+# compact-gds, compact-views, compact-view-check, compact-timing and the like,
+# and compact-signoff for its sign-off and own checks.
+COMPACT_BUILD := build/compact
+COMPACT_MAKE   = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=flow/compact.mk COMPACT=1
+
+.PHONY: compact compact-signoff compact-checks equiv-final
+compact:
+	+$(COMPACT_MAKE) gds
+compact-signoff:
+	+$(COMPACT_MAKE) compact-checks
+compact-%:
+	+$(COMPACT_MAKE) $*
+
+ifeq ($(COMPACT),1)
+# The kit update on copies, and a platform copy whose layer RC and extraction
+# patterns carry it
+$(eval $(call stamp,kit,eco/kit_update.tcl,))
+$(KIT)/dont_use.txt: $(STAMPS)/kit.sha
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) tclsh eco/kit_update.tcl $(KIT)
+	rm -rf $(BUILD)/platform
+	cp -rL $(FLOW_HOME)/platforms/sky130hd $(BUILD)/platform
+	rm -f $(BUILD)/platform/setRC.tcl $(BUILD)/platform/rcx_patterns.rules
+	cp $(KIT)/layer_rc.tcl $(BUILD)/platform/setRC.tcl
+	cp $(KIT)/rcx_patterns.rules $(BUILD)/platform/rcx_patterns.rules
+
+# The final netlist against the RTL
+equiv-final: $(RESULTS)/6_final.v
+	$(call run_equivalence,$(BUILD)/equiv_final,$(RESULTS)/6_final_functional.v)
+
+# The sign-off command and the project's own checks; each runs even when an
+# earlier one failed, and the target fails if any did.
+compact-checks: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	status=0; \
+	signoff run signoff/clarence_rdc_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in reset-x scan-shift utilization hold-share port-skew equiv-final view-check; do \
+	    $(MAKE) --no-print-directory $$check || { echo "make compact-signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+endif

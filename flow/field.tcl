@@ -9,6 +9,11 @@ set ::field_sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
 set ::field_face_channel  60.0
 set ::field_side_channel  20.0
 set ::field_ecc_channel   100.0
+
+# A flow configuration may widen the west column's side channel and narrow
+# the channel above the top banks.
+set ::field_west_channel  [expr {[info exists ::env(RDC_WEST_CHANNEL)] ? $::env(RDC_WEST_CHANNEL) : $::field_side_channel}]
+set ::field_top_channel   [expr {[info exists ::env(RDC_TOP_CHANNEL)] ? $::env(RDC_TOP_CHANNEL) : $::field_face_channel}]
 set ::field_gcell         6.9
 set ::field_top_offset    0.8
 set ::field_capture_rows  2
@@ -66,7 +71,7 @@ proc field_geometry {block} {
     dict set geometry ecc_x0 [expr {$west_x + $width}]
     dict set geometry ecc_x1 $east_x
 
-    set limit [expr {$core_y1 - $::field_face_channel}]
+    set limit [expr {$core_y1 - $::field_top_channel}]
     for {set row 0} {$row < 3} {incr row} {
         set top [expr {floor(($limit - $::field_top_offset) / $::field_gcell) * $::field_gcell + $::field_top_offset}]
         set y [expr {$top - $height}]

@@ -68,7 +68,9 @@ set ecc_x0   [dict get $field ecc_x0]
 set ecc_x1   [dict get $field ecc_x1]
 
 # The first ECC stage fills the north end of the channel between the columns.
-set ecc_open 160.0
+# A flow configuration may set RDC_ECC_OPEN to another length, such as 0
+# where a floorplan script places the stages itself.
+set ecc_open [expr {[info exists ::env(RDC_ECC_OPEN)] ? $::env(RDC_ECC_OPEN) : 160.0}]
 
 proc keep_out {x0 y0 x1 y1} {
     if {$x1 - $x0 < 0.01 || $y1 - $y0 < 0.01} return
@@ -82,7 +84,7 @@ foreach {column names} $::field_columns {
     lassign [dict get $field bank [lindex $names 0]] macro_x0
     set macro_x1 [expr {$macro_x0 + $width}]
     if {$column eq "west"} {
-        keep_out [expr {$macro_x0 - $::field_side_channel}] $field_y0 $macro_x0 $field_y1
+        keep_out [expr {$macro_x0 - $::field_west_channel}] $field_y0 $macro_x0 $field_y1
     } else {
         keep_out $macro_x1 $field_y0 [expr {$macro_x1 + $::field_side_channel}] $field_y1
     }

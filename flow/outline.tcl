@@ -2,7 +2,8 @@
 # outline.tcl    core outline from the scan-inserted netlist
 # ==============================================================================
 
-set utilization    0.45
+# The frozen design's 45%, unless the flow configuration names another figure
+set utilization    [expr {[info exists ::env(RDC_UTILIZATION)] ? $::env(RDC_UTILIZATION) : 0.45}]
 set aspect         1.3
 set tap_distance   14.0
 set site_width     0.46

@@ -9,7 +9,13 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss_100C_1v60"}
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DB)
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# The compact derivative's platform copy carries the updated layer RC.
+if {[info exists ::env(RC_PLATFORM)] && $::env(RC_PLATFORM) ne ""} {
+    source $::env(RC_PLATFORM)/setRC.tcl
+} else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
 
 # After the tree, the port budgets count from the mean clock arrival.
 set tree [expr {[llength [get_cells -quiet -hierarchical clkbuf*]] || [llength [get_cells -quiet -hierarchical *clkbuf*]]}]

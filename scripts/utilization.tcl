@@ -14,9 +14,12 @@ proc fail {text} {
 # The outline is rounded to whole rows and sites, and the netlist changes a
 # little between the freeze of the outline and later runs, so the
 # utilization may stand one point off 45%. The shape is held to the rounding
-# of one row in 2180 um.
+# of one row in 2180 um. The compact derivative sets UTILIZATION_MIN_PCT
+# instead: its starting utilization must reach that figure, with no upper
+# bound.
 set target_pct     45.0
 set tolerance_pct   1.0
+set minimum_pct    [expr {[info exists ::env(UTILIZATION_MIN_PCT)] ? $::env(UTILIZATION_MIN_PCT) : ""}]
 set target_aspect   1.3
 set aspect_margin   0.002
 
@@ -92,13 +95,21 @@ puts [format "  %-24s %12.0f um2" "standard cells" $cell_area]
 puts [format "  %-24s %12.0f um2" "taps" $tap_area]
 puts [format "  %-24s %12.0f um2  (%d)" "macros" $macro_area $macros]
 puts [format "  %-24s %12.0f um2" "core" $core_area]
-puts [format "  %-24s %12.2f %%  (target %.1f +- %.1f)" "utilization" $percent $target_pct $tolerance_pct]
+if {$minimum_pct ne ""} {
+    puts [format "  %-24s %12.2f %%  (at least %.1f)" "utilization" $percent $minimum_pct]
+} else {
+    puts [format "  %-24s %12.2f %%  (target %.1f +- %.1f)" "utilization" $percent $target_pct $tolerance_pct]
+}
 puts [format "  %-24s %12.4f    (target %.2f, core %.4f)" "die height / width" $aspect $target_aspect $core_aspect]
 puts "FIGURE utilization_pct [format %.2f $percent]"
 puts "FIGURE outline_aspect [format %.4f $aspect]"
 
 set failed {}
-if {abs($percent - $target_pct) > $tolerance_pct} {
+if {$minimum_pct ne ""} {
+    if {$percent < $minimum_pct} {
+        lappend failed [format "utilization %.2f %% is below %.1f %%" $percent $minimum_pct]
+    }
+} elseif {abs($percent - $target_pct) > $tolerance_pct} {
     lappend failed [format "utilization %.2f %% is not within %.1f of %.1f %%" $percent $tolerance_pct $target_pct]
 }
 if {abs($aspect - $target_aspect) > $aspect_margin} {
