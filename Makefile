@@ -56,7 +56,7 @@ include tools/checks.mk
 # it every list below is empty and the released builds hash as before.
 ifeq ($(COMPACT),1)
 FLOW_EXTRA_INPUTS  = flow/compact.mk flow/compact_post_tapcell.tcl flow/ecc_stages.tcl eco/kit_update.tcl
-KIT_UPDATE         = $(KIT)/dont_use.txt
+KIT_UPDATE         = $(KIT)/kit_update.done
 KIT_RULES          = $(RDC_ROOT)/$(KIT)/rules.openrcx.sky130A
 SIGNOFF_OUT        = $(BUILD)/signoff
 HOLD_SHARE_LIMITS  = LIMIT_PCT=8 BANNED_LIMIT=0
@@ -484,13 +484,16 @@ ifeq ($(COMPACT),1)
 # The kit update on copies, and a platform copy whose layer RC and extraction
 # patterns carry it
 $(eval $(call stamp,kit,eco/kit_update.tcl,))
-$(KIT)/dont_use.txt: $(STAMPS)/kit.sha
+# The marker is written last, so that a cut run starts again from the top.
+$(KIT)/kit_update.done: $(STAMPS)/kit.sha
+	rm -f $@
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) tclsh eco/kit_update.tcl $(KIT)
 	rm -rf $(BUILD)/platform
 	cp -rL $(FLOW_HOME)/platforms/sky130hd $(BUILD)/platform
 	rm -f $(BUILD)/platform/setRC.tcl $(BUILD)/platform/rcx_patterns.rules
 	cp $(KIT)/layer_rc.tcl $(BUILD)/platform/setRC.tcl
 	cp $(KIT)/rcx_patterns.rules $(BUILD)/platform/rcx_patterns.rules
+	touch $@
 
 # The final netlist against the RTL
 equiv-final: $(RESULTS)/6_final.v
