@@ -61,6 +61,7 @@ KIT_RULES          = $(RDC_ROOT)/$(KIT)/rules.openrcx.sky130A
 SIGNOFF_OUT        = $(BUILD)/signoff
 HOLD_SHARE_LIMITS  = LIMIT_PCT=8 BANNED_LIMIT=0
 UTILIZATION_LIMITS = UTILIZATION_MIN_PCT=70
+FLOORPLAN_LIMITS   = TARGET_UTILIZATION=70
 CHECK_OUTPUTS      = RESET_X_OUT=$(BUILD)/checks/reset_x SCAN_SHIFT_OUT=$(BUILD)/checks/scan_shift
 RC_PLATFORM        = $(BUILD)/platform
 endif
@@ -256,7 +257,7 @@ early: $(RESULTS)/3_place.def
 	signoff run signoff/clarence_rdc.toml --early $(RESULTS)/3_place.def
 
 check-floorplan: $(RESULTS)/3_place.odb
-	DB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(PNR) scripts/check_floorplan.tcl
+	DB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(FLOORPLAN_LIMITS) $(PNR) scripts/check_floorplan.tcl
 
 check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	for mode in func shift flow; do \
@@ -359,7 +360,8 @@ unit:
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
-# early sign-off. The function checks run beside the flow, since neither needs
+# early sign-off, and the compact derivative through placement with its
+# floorplan checks. The function checks run beside the flow, since neither needs
 # the other's results, and their report is printed when both have ended.
 CI_FUNCTION = build/signoff/function
 # The flow through placement is done within a few minutes, and the mutant runs
@@ -370,7 +372,7 @@ ci:
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
 	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	status=0; \
-	for target in place check-constraints check-floorplan early equiv latency unit model-check; do \
+	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \

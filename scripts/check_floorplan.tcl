@@ -2,6 +2,7 @@
 # check_floorplan.tcl    placed design against floorplan and scan targets
 # ==============================================================================
 # DB names the placed database; CONFIG the flow settings (flow/config.mk).
+# TARGET_UTILIZATION is the planned starting utilization, 45% unless set.
 # Exits 1 unless every check passes.
 
 set passed 0
@@ -25,7 +26,7 @@ proc um {value} { expr {$value / double($::unit)} }
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-set target_utilization  45.0
+set target_utilization  [expr {[info exists ::env(TARGET_UTILIZATION)] ? $::env(TARGET_UTILIZATION) : 45.0}]
 set repair_allowance     6.0
 set target_aspect        1.3
 set face_channel        40.0
