@@ -326,3 +326,68 @@ and 20 of 20 in control logic in run R10, against 26 and 19 in R08.
      - Bench run held_sys_reset (after sys_reset in its run): CTRL written
        0, a sys reset through the data, every coefficient still at reset.
        Control unit bench ``control_held_tb`` too.
+
+4 Compact derivative plan
+=========================
+
+The plan of the compact derivative (specification section 9) was reviewed
+against the requirements and the derivative's limits before its first
+recorded layout, with a trial placement and route of the first draft at
+hand. The review hunted failures against the budgets and stopped at five
+serious findings. The plan was fixed as the following table gives, with the
+run or test that closes each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - Id
+     - Finding
+     - Fix
+     - Cover
+   * - D1
+     - The logic is 3.5 times as dense as in Release 1.0 (478,000 um2 of
+       free core at 0.65 against 1,719,000 um2 at 0.18), not twice, and the
+       trial overflowed global routing at the west mouths of the face
+       channels, where R04 had overflowed.
+     - The density is restated from the placer's count. The west side
+       channel is widened to 30 um, the ECC stages are placed away from the
+       banks' side pins and across the south band's wiring, and the whole
+       ECC channel is kept free of other cells.
+     - R12: global routing left one edge one track over (from 27 in the
+       first trial) and detailed routing finished with no violation; the
+       sign-off DRC of R13. An overflow of zero was not reached, and the
+       record says so.
+   * - D2
+     - Clock latency and the register spread of the trial tree (about
+       0.43 ns) were not stated against any target, the ECC first stage's
+       sys_clk arrival lay about 0.26 ns from the mean, and the typical
+       clock slew had no estimate.
+     - The targets of section 9.5 (skew bound, slew limits, 0.5 ns for port
+       registers) are stated, and the first stage is placed at the channel's
+       north end inside the sys_clk tree's reach.
+     - The sign-off clock checks and the project's port-skew check on the
+       routed database, R13.
+   * - D3
+     - With the first stage near the north pins, the 1500 um of wire that
+       gave its inputs hold margin in Release 1.0 is gone, so hold at ff on
+       those inputs rests on the repair margin and on a port buffer.
+     - Section 9.5 says so; hold is repaired at ff with the 0.15 ns margin
+       like the other input paths.
+     - Sign-off hold at ff on extracted parasitics for every ecc_n path,
+       and the view check at ff, R13.
+   * - D4
+     - The adaptation loop from the early decision of the best-state search
+       to the LMS gradient was the worst path at placement (0.60 ns), and
+       the plan gave it no budget. It cannot be pipelined, because of the
+       15-cycle adaptation latency.
+     - The loop is held to the same setup target as every path, with the
+       datapath kept together in the west strip by timing-driven placement.
+     - Sign-off setup at ss, R13.
+   * - D5
+     - The IR estimate scaled the drop by 2 where the density rose 3.5
+       times, and the plan did not say which figure the integration notes
+       give to the chip grid's share.
+     - Section 9.4 estimates about 0.15% and takes the derivative's own
+       figure from its sign-off into the integration notes.
+     - The sign-off IR check, R13, and the integration notes.

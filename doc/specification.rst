@@ -379,3 +379,190 @@ sign-off configuration of the ECO keeps the ports, clock tree, placement, pins,
 pin order, outline and the met5 grid of the frozen layout. The split gates add
 a net inside each former cell, so the logic is compared by the equivalence
 check rather than kept cell for cell.
+
+9 Compact derivative
+====================
+
+The compact derivative is a third build of the block beside the frozen design
+and its ECO. It takes the released RTL (frozen at ca20d60, NUM_TAPS = 13)
+with its function, clocks, modes, port budgets, signal and supply layers,
+IR-drop limit and hold-buffer limit unchanged, and lays it out natively on the
+late kit update (section 8.3) in a smaller outline. The released builds stay
+as they are. Its sign-off limits are the frozen design's, with the die-area
+goal at most 2,200,000 um2.
+
+9.1 Outline
+-----------
+
+The outline follows from the utilization measure of section 7.1 (cells, taps
+and macros over the core, every flip-flop at its scan twin's area) at 70%,
+with the die's height 1.3 times its width. The derivation from the
+derivative's own synthesized netlist is given in the following table, as the
+floorplan script prints it.
+
+=====================================  ==========================
+Item                                   Area or size
+=====================================  ==========================
+Standard cells before scan             286,336 um2
+Scan flip-flops (4,294 swapped)        +26,952 um2
+Six macros                             1,144,275 um2
+Taps (1.64% of the free rows)          15,780 um2
+Core at 70%                            2,104,776 um2
+Core, 2758 sites x 608 rows            1268.68 um x 1653.76 um
+Die                                    1288.92 um x 1675.52 um
+Die area                               2,159,611 um2
+=====================================  ==========================
+
+The core is rounded to whole sites and rows so that the die's height is
+1.2999 times its width and the utilization stays at 70% or more (70.2% as
+the floorplan script counts it). The die area is 63% of the frozen one and
+1.8% under the goal. An outline at 72% would be 2,111,000 um2. What stops a
+smaller outline is the macro field: two columns of 479.78 um with the ECC
+channel of at least 100 um and the side channels need 1100 um of the core's
+width, so at 70% only a 167 um strip is left west of the field, and the band
+south of the field is 209 um high. The placer counts 478,000 um2 of free core
+outside the macros and the channels kept free of cells, against 1,719,000
+um2 in Release 1.0, so the logic is placed at 65% density against 18%, 3.5
+times as dense. Global routing is then the limit. Every trial layout left a
+few gcell edges one track over the reserve in the west strip and the south
+band, while detailed routing finished each one without a violation (R12 in
+``runs/``), so a denser outline was not tried.
+
+9.2 Macro field, channels and ECC stages
+----------------------------------------
+
+The field keeps the frozen arrangement of section 7.2, which follows the data
+flow: two columns of three banks, each mirrored (MX) so that the read port
+faces south; the history banks and survivor bank 0 in the west column beside
+the datapath, survivor banks 1 to 3 in the east column; the field against the
+north-east corner of the core, with a 20 um side channel on the east, the ECC
+channel between the columns and a 60 um face channel above and below every
+bank. The datapath (equalizer, FIR, LMS, slicer, branch metrics, ACS and best
+state) takes the west strip next to the ADC pins and the history banks, and
+trace-back, packer, FIFO, command logic and arbiter take the band south of
+the field, next to the east pins. The banks stand at x = 197.34 um (west) and
+778.78 um (east), y = 279.50, 741.80 and 1204.10 um; the ECC channel runs
+from x = 677.12 to 778.78 um.
+
+The channel widths are sized from Release 1.0. Its global routing used 16%
+of the tracks overall (R11), with the tightest area 103% of what detailed
+routing can fill at the north mouth of the ECC channel and 0.2% of the die
+above 100%. The face channels stay 60 um, because 40 um overflowed at the
+read nets of u_history_bank0 (R04), and the ECC channel stays 100 um, the
+least that the plan allows. Its 145 bits need 145 vertical tracks, and 100
+um holds 217 met2 tracks and about 100 met4 tracks between the supply
+straps. The west column's side channel is widened to 30 um, because at 20 um
+the west strip overflowed global routing at the mouths of the face channels,
+where the banks' read and write nets turn along the column (R12 in ``runs/``).
+The east side channel stays 20 um. The rows within 2 um of a macro's top and
+bottom edge are cut (the halo of the tap step), and the side halo is 0.
+
+The ECC bus has two sys_clk register stages. In Release 1.0 the placer put
+both near the south end of the field, so the wires from the north pins ran
+about 1500 um, and the timing models, which lump each input's wire at its pin,
+were up to 0.15 ns optimistic in hold at ss there. In the derivative a
+floorplan script places both stages near their pins and holds them there.
+The first stage stands at the channel's north end, between the top banks,
+10 um below the lowest of the banks' side pins that face the channel (port 0
+address, chip select and write enable of the east bank, port 1 address of
+the west bank), so it ends at y = 1420.5 um and takes 42 rows at half of
+their free sites, each register under the x of its own ecc_n pin. The second
+stage takes the bottom 17 rows of the core under the channel and 80 um on
+each side of it, again at half of the free sites, each register over its
+ecc_s pin. The north pin wires are then 255 to 370 um long and the south ones
+at most about 130 um, against about 1500 um at the north in Release 1.0. The
+long run down the channel lies between the stages, inside the block's own
+20 ns sys_clk timing. The whole ECC channel is kept free of other cells in
+global placement, while repair may still buffer there.
+
+Two other places were tried for the stages and left global routing over the
+reserve at the stage block (R12 in ``runs/``): the first stage in the top rows of
+the channel, where its block met the wires that cross the top face channel
+and the east bank's side pins, and the second stage in the channel between
+the bottom banks, where its 145 output wires met the face channel's mouth.
+
+9.3 Pins and the met5 grid
+--------------------------
+
+The pins keep the sides and the order of Release 1.0 (section 7.3), by the same
+floorplan script on the new outline: the west column centred at the die's mid
+height, the east column centred in the band south of the field, the ecc_n and
+ecc_s pins spread over the ECC channel less 5 um on each side with each ecc_s
+pin under its ecc_n pin. The integration notes list their coordinates.
+
+The met5 grid keeps the pitch of Release 1.0: straps 1.60 um wide, VDD and VSS
+alternating every 13.6 um (27.2 um pitch for each net), horizontal, and they
+are the supply pins where the chip grid lands. The offset is chosen by the
+same rule, the widest gap to every macro face, and comes to 18.48 um from the
+core's lower edge (24.68 um in Release 1.0), 4.34 um from the nearest macro
+face. The met4 straps are 1.60 um wide at 27.14 um pitch, offset 13.57 um.
+
+9.4 Power grid and IR estimate
+------------------------------
+
+The grid is the frozen design's (section 7.4): met1 rails, met4 and met5
+straps, the met5 straps crossing the macros onto their met4 rings. The
+supply is fed at every met5 pin, so each rail segment is fed within one met4
+pitch, 27 um, and the static drop depends on the local current density, not
+on the die size. The logic is 3.5 times as dense as in the frozen outline, so
+the drop is estimated at 3.5 times Release 1.0's 0.044% (0.797 mV, R11),
+about 0.15% of the supply, against the 3% limit. The total power is
+estimated at Release 1.0's 92 mW plus a few percent for the 12% higher met1
+to met3 capacitance, less what the shorter wires save. The block's own drop
+is what it takes from the 3% that it shares with the chip grid, and the
+integration notes give the derivative's figure from its sign-off run.
+
+9.5 Clock trees and the hold plan
+---------------------------------
+
+The clock trees are built with the updated kit's dont-use list from the
+start, so clkbuf_16 is never used; the tree builder takes clkbuf_8 and
+smaller buffers and inverters, with the skew bound of Release 1.0 (0.30 ns).
+The tree spans a die 20% shorter than Release 1.0's, so its depth and
+latency are expected to stay near the frozen design's (skew 0.226 ns, typical
+clock slew 100 ps, R11) rather than the ECO's (0.402 ns and 139 ps), which
+came from swapping clkbuf_16 for clkbuf_8 in place on a tree built for the
+stronger buffer.
+
+Hold is repaired at ff_n40C_1v95 with the 0.15 ns margin of Release 1.0.
+The banned delay cells (dlygate4sd1 to 3, dlymetal6s2s to 6s) are dont-use,
+so the repair takes buffers (buf_1, buf_2) and the clkdlybuf4s cells. Release
+1.0 needed 0.09% of cell area for hold. In the derivative the ECC first stage
+no longer has 1500 um of wire ahead of it, which gave its inputs hold margin
+in Release 1.0, so those paths depend on the repair margin like the other
+input paths. The share is expected to stay under 1%, against the 8% limit.
+The project's hold-share check applies the 8% limit and a count of 0 banned
+instances to the placed, routed and final databases, and again after any
+ECO step.
+
+The targets of the derivative's layout are given in the following table.
+
+=======================================  ==================================
+Figure                                   Target
+=======================================  ==================================
+Die area                                 at most 2,200,000 um2
+Starting utilization, aspect             70% or more, 1.3 +- 0.002
+Setup and hold, every corner and mode    0 ns or more, as signed off
+Clock skew                               within the 0.30 ns bound of the
+                                         tree builder, before routing
+Clock slew                               the sign-off limits
+Port registers from the mean arrival     0.5 ns at most (port-skew check)
+Hold-cell share                          under 8%, no banned instance
+Static IR drop                           3% at most, about 0.15% expected
+Global routing                           no edge over the reserve
+=======================================  ==================================
+
+9.6 Flow and checks
+-------------------
+
+The derivative has its own flow configuration, build folder, synthesis and
+sign-off configuration. The kit update is applied at run time by the same
+script as the ECO: the banned cells are dont-use from synthesis through
+repair, clock tree and hold repair, the flow's layer RC carries the 12%
+higher met1 to met3 capacitance, and sign-off extracts each corner with the
+updated kit's rules of that corner. The scan chains are stitched by location
+for the derivative's own placement, eight chains as in section 6. Its own
+checks are those of the frozen design (four-state reset, scan shift through
+every chain, utilization and aspect, hold-cell share, port-register skew,
+equivalence of the final netlist with the RTL and the view check), with the
+utilization held to 70% or more.
