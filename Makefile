@@ -497,9 +497,15 @@ $(KIT)/kit_update.done: $(STAMPS)/kit.sha
 	cp $(KIT)/rcx_patterns.rules $(BUILD)/platform/rcx_patterns.rules
 	touch $@
 
-# The final netlist against the RTL
-equiv-final: $(RESULTS)/6_final.v
-	$(call run_equivalence,$(BUILD)/equiv_final,$(RESULTS)/6_final_functional.v)
+# The final netlist against the RTL. The flow writes its own final netlist, so
+# the copy without scan outputs is written here.
+$(BUILD)/final/6_final_functional.v: $(RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	DB=$< OUT=$(BUILD)/final/6_final $(PNR) flow/write_views.tcl > $(BUILD)/final/write_views.log 2>&1 \
+	    || { tail $(BUILD)/final/write_views.log; exit 1; }
+
+equiv-final: $(BUILD)/final/6_final_functional.v
+	$(call run_equivalence,$(BUILD)/equiv_final,$<)
 
 # The sign-off command and the project's own checks; each runs even when an
 # earlier one failed, and the target fails if any did.
