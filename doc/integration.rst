@@ -15,16 +15,27 @@ Signals are routed on met1 to met4, and the supply grid uses met4 and met5.
 The ports, packets, registers and reset behaviour are specified in the
 interface document (Clarence-RDC interface, ports and registers).
 
-Chip integration receives two builds of the block. The frozen design is built
-and signed off on the kit as released. The ECO is built on the late
-kit update, which bans 14 cells and raises met1 to met3 capacitance by 12%,
-and is signed off with the same limits. These notes belong to Release 1.0,
-whose release run R11 built both from a clean checkout and signed them off
-with the release bars, and its figures are used below. R11 gave the layouts
-and figures of the earlier run R10 unchanged. The ECO moves no macro, pin
-or grid shape, so the outline, pins and supply straps below hold for both
-builds. Its netlist, timing and parasitics differ, and every figure below
-names the run it belongs to.
+Chip integration receives three builds of the block. The frozen design is
+built and signed off on the kit as released. The ECO is built on the late kit
+update, which bans 14 cells and raises met1 to met3 capacitance by 12%, and
+is signed off with the same limits. Both have the outline above and belong to
+Release 1.0, whose release run R11 built them from a clean checkout and signed
+them off with the release bars. R11 gave the layouts and figures of the
+earlier run R10 unchanged. The ECO moves no macro, pin or grid shape, so the
+outline, pins and supply straps of sections 2 and 3 hold for both builds.
+Their netlist, timing and parasitics differ, and every figure below names the
+run it belongs to.
+
+The third build, the compact derivative, is laid out natively on the late kit
+update in a smaller outline, 1288.92 um wide and 1675.52 um high, with the
+same function, ports, clocks and budgets. Section 11 gives its outline, pins,
+grid, clock latency, ECC slack, power and views, from its sign-off run R13.
+A chip built on the kit as released takes the frozen design. A new chip on
+the late kit update takes the compact derivative, and the ECO serves a chip
+whose floorplan already holds Release 1.0's outline. The derivative passed
+every sign-off check in R13 but the gate-level bench, whose runs stay open
+because the bench reads outputs before its power-on reset has acted (run
+record R13), so it is not signed off.
 
 2 Pins
 ======
@@ -348,3 +359,160 @@ The following limits apply to the views and to the figures above.
   by the project on the SPEF of the views, which equals the sign-off
   extraction but for its date line, not by the sign-off run.
 * Metal fill and metal density are not handled in the block (section 3).
+
+11 Compact derivative
+=====================
+
+11.1 Outline and pins
+---------------------
+
+The compact derivative is 1288.92 um wide and 1675.52 um high (2,159,611 um2),
+with the core from (10.12, 10.88) to (1278.80, 1664.64) um. The six SRAMs
+stand in two columns of three against the north-east corner of the core, and
+the ECC channel runs between them from x = 677.12 to 778.78 um. The pins keep
+the sides, layers, shapes and order of section 2. Their positions are listed
+in the following table, in the form of section 2, as
+``scripts/boundary_tables.py`` writes them from the final DEF of R13.
+
+======  =====  ==================  =====  =====================
+Side    Layer  Pins                Count  Position (um)
+======  =====  ==================  =====  =====================
+west    met3   scan_mode           1      789.82
+west    met3   scan_en             1      792.54
+west    met3   scan_in[7:0]        8      795.94 to 814.30
+west    met3   scan_out[7:0]       8      817.70 to 836.06
+west    met3   ch_rst_n            1      838.78
+west    met3   adc_data0[7:0]      8      841.50 to 860.54
+west    met3   ch_clk              1      863.94
+west    met3   adc_data1[7:0]      8      865.98 to 885.02
+east    met3   cmd_valid           1      88.06
+east    met3   cmd_data[15:0]      16     90.78 to 131.58
+east    met3   cmd_ready           1      134.30
+east    met3   sys_rst_n           1      137.02
+east    met3   sys_clk             1      139.74
+east    met3   det_ready           1      142.46
+east    met3   det_valid           1      145.18
+east    met3   det_resp            1      147.90
+east    met3   det_data[15:0]      16     150.62 to 191.42
+north   met2   ecc_n_valid         1      681.95
+north   met2   ecc_n_be[15:0]      16     682.87 to 692.53
+north   met2   ecc_n_data[127:0]   128    692.99 to 773.95
+south   met2   ecc_s_valid         1      681.95
+south   met2   ecc_s_be[15:0]      16     682.87 to 692.53
+south   met2   ecc_s_data[127:0]   128    692.99 to 773.95
+======  =====  ==================  =====  =====================
+
+11.2 Power grid
+---------------
+
+The grid is built as in section 3, and its met5 straps are listed in the
+following table. The abstract LEF obstructs li1 and met1 to met4 over the
+outline and leaves met5 open, as in section 3.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+Layer, direction            met5, horizontal
+Width                       1.6 um
+Pitch of each net           27.2 um, VSS and VDD alternate every 13.6 um
+First strap (VSS)           centre at y = 29.36 um
+First VDD strap             centre at y = 42.96 um
+Last straps                 VDD at y = 1647.76 um, VSS at y = 1661.36 um
+Straps                      61 of VSS, 60 of VDD
+Length                      x = 10.12 um to 1278.80 um (the core)
+==========================  ===============================================
+
+The offset of the first strap, 18.48 um above the core edge, keeps every
+strap at least 4.34 um from the macro faces of this floorplan, so it differs
+from Release 1.0's 24.68 um. A chip grid continues the straps at these
+heights.
+
+11.3 Clock latency
+------------------
+
+The latencies are listed in the following table, measured as in section 4.2
+(``make compact-boundary`` on the final layout of R13 with the SPEF of its
+views, extracted with the late kit update's rules at each corner).
+
+=======  ============  ======================
+Clock    Corner        Compact (R13)
+                       min / mean / max (ns)
+=======  ============  ======================
+ch_clk   ss_100C_1v60  2.473 / 2.706 / 2.835
+ch_clk   tt_025C_1v80  1.356 / 1.498 / 1.552
+ch_clk   ff_n40C_1v95  0.902 / 1.002 / 1.037
+sys_clk  ss_100C_1v60  1.856 / 1.915 / 1.969
+sys_clk  tt_025C_1v80  1.040 / 1.070 / 1.094
+sys_clk  ff_n40C_1v95  0.699 / 0.721 / 0.739
+=======  ============  ======================
+
+The ch_clk tree is 0.2 ns later than the frozen design's at ss, and the
+sys_clk tree 0.56 ns later, because it now reaches the ECC first stage at the
+north end of the channel as well as the logic of the south band.
+
+11.4 ECC pass-through
+---------------------
+
+The bus behaves as in section 6. Its first stage stands in the channel
+between the top banks and its second in the bottom rows of the core, so the
+pin wires are at most about 370 um at the north and 130 um at the south. The
+slacks, measured as in section 6 on R13, are listed in the following table.
+
+==================================  ========  ========  =========  ========
+Ports                               Max (ns)  Min (ns)  Setup      Hold
+                                                        slack      slack
+==================================  ========  ========  =========  ========
+ecc_n_valid, ecc_n_be, ecc_n_data   11.0      0.0       +5.835 ns  +0.088 ns
+(input)
+ecc_s_valid, ecc_s_be, ecc_s_data   10.0      0.0       +7.398 ns  +0.207 ns
+(output)
+==================================  ========  ========  =========  ========
+
+The input hold slack is smaller than Release 1.0's +0.271 ns, because the
+1500 um of wire that delayed the north inputs there is gone.
+
+11.5 Scan
+---------
+
+The derivative's chains are stitched for its own placement, with the clocks,
+ports and rules of section 7, and their lengths are listed in the following
+table.
+
+=====  =======  ===============
+Chain  Clock    Length (R13)
+=====  =======  ===============
+0      ch_clk   631
+1      ch_clk   630
+2      ch_clk   631
+3      ch_clk   627
+4      ch_clk   630
+5      ch_clk   628
+6      sys_clk  259
+7      sys_clk  258
+=====  =======  ===============
+
+11.6 Power and IR drop
+----------------------
+
+Power and IR drop are computed as in section 8. The figures are listed in
+the following table.
+
+==============================  ===========================
+Figure                          Compact (R13)
+==============================  ===========================
+Power on the workload           93.6 mW
+Static IR drop, worst rail      0.797 mV (0.044%)
+Left to the chip grid           53.2 mV (2.956% of 1.80 V)
+==============================  ===========================
+
+11.7 Views
+----------
+
+``make compact-views`` writes the derivative's views into
+``build/compact/views``, with the files of section 9. Its SPEF and timing
+models are extracted with the late kit update's rules of each corner, and
+its netlist holds none of the banned cells. The view check passed at every
+corner in R13, with the worst port difference 0.066 ns at ss_100C_1v60,
+0.047 ns at tt_025C_1v80 and 0.030 ns at ff_n40C_1v95 (cmd_data[3] at each),
+against 0.152 ns for the frozen design at ss in R11, whose worst port was a
+long north input. The caveats of section 10 hold for the derivative too.

@@ -123,3 +123,21 @@ measured in that run.
      - 0
      - 0
      - 331,698 / 331,490
+   * - `R12 <r12-compact-floorplan.rst>`_ (compact, trials)
+     - 13
+     - routed, 18 floorplan trials
+     - +0.975 (T13, slack group only)
+     -
+     - +0.090
+     - 1 (T13)
+     - 0 (router)
+     -
+   * - `R13 <r13-compact-signoff.rst>`_ (compact)
+     - 13
+     - sign-off open (gate-level bench)
+     - +0.973
+     - 0
+     - +0.090
+     - 1
+     - 0
+     - 341,215

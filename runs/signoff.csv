@@ -14,6 +14,21 @@ clarence_rdc,setup_slack_ns,0.905869
 clarence_rdc,synth_cells,28513
 clarence_rdc,timed_endpoints,19414
 clarence_rdc,wire_length_um,1.77358e+06
+clarence_rdc_compact,bench_channel_mbps,150.004
+clarence_rdc_compact,bench_cycles,24830
+clarence_rdc_compact,cell_area_um2,341215
+clarence_rdc_compact,core_area_um2,2.09809e+06
+clarence_rdc_compact,die_area_um2,2.15961e+06
+clarence_rdc_compact,excepted_endpoints,372
+clarence_rdc_compact,exceptions,8
+clarence_rdc_compact,hold_slack_ns,0.089915
+clarence_rdc_compact,max_delays_ns,13.333
+clarence_rdc_compact,period_ns,13.333
+clarence_rdc_compact,power_mw,93.5957
+clarence_rdc_compact,setup_slack_ns,0.972939
+clarence_rdc_compact,synth_cells,28257
+clarence_rdc_compact,timed_endpoints,19414
+clarence_rdc_compact,wire_length_um,1.85498e+06
 clarence_rdc_eco,bench_channel_mbps,150.004
 clarence_rdc_eco,bench_cycles,24830
 clarence_rdc_eco,cell_area_um2,331490
