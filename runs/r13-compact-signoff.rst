@@ -45,8 +45,8 @@ flow writes its own final netlist and the copy without scan outputs was never
 made. That copy is now written from the final database, and the check
 proved the final netlist equal to the RTL.
 
-The second whole run, with ``--record`` to add the derivative's row to
-``runs/signoff.csv``, ended in 37 minutes with
+The second whole run, at commit 3f723db with ``--record`` to add the
+derivative's row to ``runs/signoff.csv``, ended in 37 minutes with
 
 ::
 

@@ -10,6 +10,9 @@ words on a valid/ready stream in the 50 MHz sys_clk domain, where a command
 stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
+It has three builds: the frozen design on the kit as released and its ECO on
+the late kit update, which form Release 1.0, and the compact derivative, laid
+out natively on the late kit update in an outline 37% smaller.
 
 **Release 1.0.** The release run R11 was made from a clean clone of commit
 e20bf5b with an empty build folder. Both builds of the block, the frozen
@@ -17,8 +20,18 @@ design on the kit as released and the ECO on the late kit update, ended
 SIGNOFF PASS with the release bars (`--release`), and their hand-off views
 agree with the sign-off at every corner. What is signed off and what is open
 is listed below. Chip integration starts from the integration notes,
-`doc/integration.rst`. The commits after e20bf5b change only this README and
-the run records.
+`doc/integration.rst`.
+
+**Compact derivative.** The released RTL in a 70% outline of 1288.92 um x
+1675.52 um (2,159,611 um2, under the 2,200,000 um2 goal), signed off in run
+R13 at commit 3f723db (recorded in 92841a7): `SIGNOFF OPEN clarence_rdc_compact: 28 passed; open:
+gatesim`. Every check passed but the gate-level bench, whose runs stay open in
+`tb/pending`, because the locked bench reads the outputs before its power-on
+reset has acted and a random start state with det_valid set hands it a stray
+word. The released frozen netlist fails the same runs from other random
+starts, so it is no fault of the layout, but the derivative is not signed
+off, and Release 1.1, which needs every build to pass with the release bars,
+has not been made.
 
 ![Routed layout](runs/r11-layout.png)
 
@@ -30,6 +43,14 @@ bus runs north to south in the channel between the columns. Earlier pictures
 showed a bright vertical line through the west macro column. It was no layout
 shape but the viewer's markers of the 152 met5 supply pins, which all have
 their midpoint there, and the supply pins are now left out of the drawing.
+
+![Compact derivative](runs/r13-compact-layout.png)
+
+The second picture shows the routed compact derivative of R13 in the same
+colours: the six SRAMs fill the north-east of the core, the datapath takes the
+167 um strip west of them and the rest of the logic the band below, and the
+ECC bus runs down the channel between the columns from its first stage under
+the top banks to its second in the bottom rows.
 
 ## Release 1.0
 
@@ -70,12 +91,40 @@ shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
   equivalence with the RTL, four-state reset, scan shift, view check) passed.
 
 The hand-off views of both builds agree with the sign-off at every corner by
-the view check. `make ci` passed on the same commit when it landed. The main figures are in
-`runs/signoff.csv`.
+the view check. `make ci` passed on the same commit when it landed. The main
+figures are in `runs/signoff.csv`. The compact derivative is not signed off
+(R13, next section and open items).
+
+## Compact derivative
+
+The derivative (specification section 9) keeps the released RTL, clocks,
+modes, port budgets, layers and limits, and is laid out on the late kit
+update with its own flow configuration (`flow/compact.mk`), build folder
+(`build/compact`) and sign-off configuration
+(`signoff/clarence_rdc_compact.toml`). The banned cells are dont-use from
+synthesis on, and the flow's RC and the sign-off's extraction carry the 12%
+higher met1 to met3 capacitance. Its floorplan was chosen from 18 routed
+trials (R12), and R13 signed it off as above. `make signoff` now runs it
+after the two released builds. A clean rebuild of all three builds from a
+fresh clone, R14, checks that the released builds keep R11's layouts; its
+record follows when the run has ended.
 
 ## Open items
 
-- Mutants 8 and 21 survive (R11). No input sequence shows either at a port:
+- The compact derivative is not signed off: the gate-level bench runs of its
+  final netlist fail from random start 1, where the bench takes a word that
+  the netlist offers before the power-on reset has acted (R13, `tb/pending`).
+  The bench may not change in this job, and no layout or flow change can
+  remove a power-up state. The same weakness lies in Release 1.0: from
+  random starts 26, 42 and 73 the released frozen netlist fails the same
+  runs, and the RTL from start 69, while the sign-off's starts 1 to 3 pass.
+  Release 1.1 is therefore not made.
+- The compact derivative's global routing leaves one gcell edge one track
+  over the reserve; detailed routing finishes without a violation and the
+  sign-off DRC is clean (R12, R13).
+- The compact derivative's hold slack at ff is +0.090 ns, and +0.088 ns on
+  the ECC inputs, whose short wires no longer delay them (R13).
+- Mutants 8 and 21 survive (R11, and R13 on the same RTL). No input sequence shows either at a port:
   mutant 8 loads the STEP register half a cycle early, before anything reads
   it, and mutant 21 removes a reset from a register that every reset in mode
   func clears through its input (design review section 3, R10 record).
@@ -97,30 +146,32 @@ the view check. `make ci` passed on the same commit when it landed. The main fig
 
 ## Targets and results
 
-The following table compares the targets with the measured results. Each
-figure names the run that made it (records in `runs/`).
+The following table compares the targets with the measured results of
+Release 1.0's release run R11 and of the compact derivative's sign-off R13
+(records in `runs/`).
 
-| Item | Target | Result | Run |
+| Item | Target | Release 1.0, frozen / ECO (R11) | Compact (R13) |
 |---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 ns at ss_100C_1v60 (func, both clocks) | R11 |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | R11 |
-| Scan shift | 25 MHz | setup slack +8.853 ns at ss (shift) | R11 |
-| Hold | 50 ps uncertainty, every corner | +0.136 ns worst, at ff_n40C_1v95 | R11 |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | R11 |
-| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis), 31,291 placed | R01, R02, R11 |
-| Outline | height 1.3 x width, 45%, fixed at RTL freeze, at most 3,402,531 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | R11 |
-| Layers | signals met1 to met4 | met1 to met4 only | R11 |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | R11 |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | R11 |
-| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9) | latency test |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed, inside the worst slack routed | R06, R11 |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | R11 |
-| Coverage | 90% lines and branches | 98.0%, 96.3% | R11 |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | R11 |
-| Late kit update | no banned instance after the ECO | 41 in the frozen layout, 0 after the ECO | R11 |
-| ECO changes | at most 3% beyond the banned | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | R11 |
-| ECO timing | the same limits, met1 to met3 +12% | setup +0.760 ns at ss, hold +0.127 ns at ff | R11 |
-| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 ns (frozen) and 0.171 ns (ECO) at ss, each within its tolerance | R11 |
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above |
+| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns |
+| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | 150.004 Mb/s |
+| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed |
+| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed |
+| Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell |
+| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps |
+| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass |
+| Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same |
+| Gate-level bench | every run, three random starts and all ones | pass | open: nine runs fail from start 1 (see open items) |
+| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized |
+| ECO changes | at most 3% beyond the banned | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO |
+| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss |
 
 RTL freeze: the RTL was frozen at commit 21d3cd7 and again, after the two
 fixes of design review section 2, at commit ca20d60. The closure tests of
@@ -140,14 +191,23 @@ beside the flow through placement with the project's constraint and floorplan
 checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the adaptation-latency unit test, the control,
 detector and equalizer unit benches (`make unit`), which hold the directed
-cases of the design reviews, and the check of the generated cases against the
-reference model (`make model-check`).
+cases of the design reviews, the check of the generated cases against the
+reference model (`make model-check`), and the compact derivative through
+placement with its floorplan checks (macro field, channels, pins, supplies,
+scan). CI leaves out routing, the whole sign-off, the views and the
+project's layout checks of all three builds, which `make signoff` runs; a
+rehearsal of CI from a clean clone took 17 min.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
 utilization, hold-cell share, port-register skew, view check), and then the
-ECO and its sign-off and checks (`make eco-signoff`). `SIGNOFF_FLAGS` passes
-options such as `--record` or `--release` to both sign-off runs. `make views`
+ECO and its sign-off and checks (`make eco-signoff`), and then the compact
+derivative and its sign-off and checks (`make compact-signoff`, which adds the
+equivalence of its final netlist with the RTL). `SIGNOFF_FLAGS` passes
+options such as `--record` or `--release` to the three sign-off runs. The
+derivative's other targets carry the prefix `compact-` (`compact` for its
+layout, `compact-views`, `compact-view-check`, `compact-boundary`,
+`compact-timing` and the like), and its results stand in `build/compact`. `make views`
 and `make eco-views` write the hand-off views (GDS, LEF, Liberty and SPEF per
 corner, netlist, SDC per mode) of the frozen design and of the ECO, `make
 view-check` and `make eco-view-check` compare their timing models with the
