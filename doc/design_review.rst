@@ -367,7 +367,8 @@ run or test that closes each finding.
        registers) are stated, and the first stage is placed at the channel's
        north end inside the sys_clk tree's reach.
      - The sign-off clock checks and the project's port-skew check on the
-       routed database, R13.
+       routed database, R13: skew 0.314 ns, slew 104 ps at tt, port
+       registers at most 0.127 ns from the mean.
    * - D3
      - With the first stage near the north pins, the 1500 um of wire that
        gave its inputs hold margin in Release 1.0 is gone, so hold at ff on
@@ -375,7 +376,8 @@ run or test that closes each finding.
      - Section 9.5 says so; hold is repaired at ff with the 0.15 ns margin
        like the other input paths.
      - Sign-off hold at ff on extracted parasitics for every ecc_n path,
-       and the view check at ff, R13.
+       and the view check at ff, R13: +0.088 ns on the ECC inputs, view
+       check passed.
    * - D4
      - The adaptation loop from the early decision of the best-state search
        to the LMS gradient was the worst path at placement (0.60 ns), and
@@ -383,11 +385,12 @@ run or test that closes each finding.
        15-cycle adaptation latency.
      - The loop is held to the same setup target as every path, with the
        datapath kept together in the west strip by timing-driven placement.
-     - Sign-off setup at ss, R13.
+     - Sign-off setup at ss, R13: +0.973 ns, the loop not the worst path.
    * - D5
      - The IR estimate scaled the drop by 2 where the density rose 3.5
        times, and the plan did not say which figure the integration notes
        give to the chip grid's share.
      - Section 9.4 estimates about 0.15% and takes the derivative's own
        figure from its sign-off into the integration notes.
-     - The sign-off IR check, R13, and the integration notes.
+     - The sign-off IR check, R13, and the integration notes: 0.044%, set
+       at a macro's supply connection as in Release 1.0.

@@ -510,7 +510,9 @@ about 0.15% of the supply, against the 3% limit. The total power is
 estimated at Release 1.0's 92 mW plus a few percent for the 12% higher met1
 to met3 capacitance, less what the shorter wires save. The block's own drop
 is what it takes from the 3% that it shares with the chip grid, and the
-integration notes give the derivative's figure from its sign-off run.
+integration notes give the derivative's figure from its sign-off run. The
+sign-off measured 0.044% (R13), as for Release 1.0, because the worst drop
+lies at a macro's supply connection and not in the logic.
 
 9.5 Clock trees and the hold plan
 ---------------------------------
