@@ -141,3 +141,12 @@ measured in that run.
      - 1
      - 0
      - 341,215
+   * - `R14 <r14-clean-rebuild.rst>`_ (all three, clean clone)
+     - 13
+     - frozen and ECO pass, compact open
+     - +0.906 / +0.760 / +0.973
+     - 0
+     - +0.136 / +0.127 / +0.090
+     - 0 / 0 / 1
+     - 0
+     - 331,698 / 331,490 / 341,215

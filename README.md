@@ -105,9 +105,13 @@ update with its own flow configuration (`flow/compact.mk`), build folder
 synthesis on, and the flow's RC and the sign-off's extraction carry the 12%
 higher met1 to met3 capacitance. Its floorplan was chosen from 18 routed
 trials (R12), and R13 signed it off as above. `make signoff` now runs it
-after the two released builds. A clean rebuild of all three builds from a
-fresh clone, R14, checks that the released builds keep R11's layouts; its
-record follows when the run has ended.
+after the two released builds. The clean rebuild R14 (`runs/r14-clean-rebuild.rst`)
+cloned commit 92841a7 into a fresh folder with an empty build folder and ran
+`make signoff` and the views, view checks and boundary targets of all three
+builds, each with exit status 0 (2 h 13 min). The frozen design and the ECO
+ended SIGNOFF PASS (30 and 31 checks) with final DEFs equal to R11's byte
+for byte, and the derivative ended SIGNOFF OPEN (29 passed, gatesim open)
+with its final DEF equal to R13's.
 
 ## Open items
 
