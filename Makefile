@@ -351,6 +351,29 @@ model-check:
 	python3 model/gen_cases.py --check
 	python3 model/gen_detector_cases.py --check
 
+# The top bench on the RTL from random power-up starts (scripts/powerup_starts.sh),
+# on a netlist (make powerup-netlist NETLIST=... POWERUP_NAME=...), and against
+# two RTL copies with a det port fault, which it must catch. Continuous
+# integration runs the starts of POWERUP_CI_STARTS: those from which the RTL,
+# the synthesized netlist or a final netlist failed before the bench waited for
+# the power-on reset to act.
+POWERUP_STARTS    ?= $(shell seq 1 50)
+POWERUP_CI_STARTS ?= 1 16 26 42 69 73
+POWERUP_JOBS      ?= 4
+POWERUP_NAME      ?= netlist
+.PHONY: powerup powerup-ci powerup-netlist powerup-faults
+powerup:
+	STARTS="$(POWERUP_STARTS)" JOBS=$(POWERUP_JOBS) sh scripts/powerup_starts.sh rtl
+
+powerup-ci:
+	STARTS="$(POWERUP_CI_STARTS)" JOBS=$(POWERUP_JOBS) sh scripts/powerup_starts.sh rtl_ci
+
+powerup-netlist:
+	STARTS="$(POWERUP_STARTS)" JOBS=$(POWERUP_JOBS) sh scripts/powerup_starts.sh $(POWERUP_NAME) $(NETLIST)
+
+powerup-faults:
+	sh scripts/powerup_faults.sh
+
 # Unit benches of the control logic and the detector, with the directed cases
 # of the resets, handshakes and branch metrics
 unit:
@@ -360,9 +383,10 @@ unit:
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
-# early sign-off, and the compact derivative through placement with its
-# floorplan checks. The function checks run beside the flow, since neither needs
-# the other's results, and their report is printed when both have ended.
+# early sign-off, the compact derivative through placement with its floorplan
+# checks, and the top bench from the power-up starts of POWERUP_CI_STARTS. The
+# function checks and the power-up starts run beside the flow, since none needs
+# another's results, and their reports are printed when all have ended.
 CI_FUNCTION = build/signoff/function
 # The flow through placement is done within a few minutes, and the mutant runs
 # then have the machine to themselves, so they take every core.
@@ -371,12 +395,15 @@ ci:
 	mkdir -p $(BUILD)
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
 	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory powerup-ci > $(BUILD)/ci_powerup.log 2>&1 & powerup=$$!; \
 	status=0; \
 	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
+	wait $$powerup || { echo "make ci: power-up starts failed"; status=1; }; \
 	cat $(BUILD)/ci_function.log; \
+	tail -n 20 $(BUILD)/ci_powerup.log; \
 	exit $$status
 
 clean:

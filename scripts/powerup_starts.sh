@@ -1,0 +1,151 @@
+#!/bin/sh
+# ==============================================================================
+# powerup_starts.sh    The top bench from random power-up starts
+# ==============================================================================
+# Usage: powerup_starts.sh NAME [NETLIST]
+#
+# Builds the top bench with the RTL of design.json, or with NETLIST and the
+# kit's cell models, in the simulator that the sign-off's bench runs in, and
+# runs each run of RUNS from each random power-up start of STARTS. A start N
+# sets every register and memory bit at random from seed N before time 0
+# (+verilator+rand+reset+2 +verilator+seed+N), as the sign-off's gate-level
+# runs do, so start numbers of the RTL name the same states as there.
+#
+# Settings (environment):
+#   STARTS     start numbers (default: 1 to 50)
+#   RUNS       runs, each "test" or "test+then" (default: every run of the
+#              sign-off's bench list; "+" joins a second scenario)
+#   BENCH      bench file (default tb/clarence_rdc_tb.sv)
+#   RTL_ROOT   folder that holds rtl/ (default: the project); a changed copy
+#              of the RTL can be run from elsewhere
+#   JOBS       runs side by side (default 4), BUILD_JOBS compile jobs
+#   OUT        build folder (default build/checks/powerup/NAME)
+#
+# The bench is compiled without optimization: it builds in about two minutes,
+# where the first try at -O1 had not built after ten, and a run then takes
+# seconds (OPT sets the level).
+#
+# Passes only when every run of every start printed BENCH PASS and exited 0.
+# A failed build, a missing file, a run that printed no verdict, a time-out
+# or a crash fails.
+
+set -eu
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+fail() {
+    echo "powerup_starts: FAIL $*"
+    exit 1
+}
+
+[ $# -ge 1 ] || fail "usage: powerup_starts.sh NAME [NETLIST]"
+name=$1
+netlist=${2:-}
+starts=${STARTS:-$(seq 1 50)}
+runs=${RUNS:-"adapt backpressure ch_reset ch_reset_short commands ecc iso2t noisy registers settings+directed sys_reset+held_sys_reset workload"}
+bench=${BENCH:-tb/clarence_rdc_tb.sv}
+rtl_root=${RTL_ROOT:-$root}
+jobs=${JOBS:-4}
+build_jobs=${BUILD_JOBS:-4}
+out=${OUT:-build/checks/powerup/$name}
+timeout_s=${RUN_TIMEOUT:-900}
+
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+command -v verilator > /dev/null || fail "the simulator (verilator) is not on PATH"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$bench" \
+            tb/clarence_rdc_tb_runs.svh design.json; do
+    [ -f "$file" ] || fail "missing $file"
+done
+[ -z "$netlist" ] || [ -f "$netlist" ] || fail "no netlist $netlist"
+
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+list=$out/files.f
+
+# ------------------------------------------------------------------------------
+# File list and build
+# ------------------------------------------------------------------------------
+# The RTL instantiates one kit cell, the scan clock gate; its model comes from
+# the kit as a library file, as do all cells of a netlist.
+{
+    echo "$sram"
+    if [ -n "$netlist" ]; then
+        echo "$netlist"
+    else
+        python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root" \
+            || fail "design.json lists no files"
+    fi
+    echo "$bench"
+    echo "-v $cells/primitives.v"
+    echo "-v $cells/sky130_fd_sc_hd.v"
+} > "$list"
+
+echo "powerup_starts: building $name"
+rm -rf "$out/obj"
+if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+        -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+        --cc --exe --main --prefix Vbench --top-module clarence_rdc_tb -o bench \
+        --output-split 20000 --output-split-cfuncs 1000 --Mdir "$out/obj" \
+        -I"$root/tb" -I"$rtl_root/rtl" -f "$list" > "$out/build.log" 2>&1; then
+    tail -n 20 "$out/build.log"
+    fail "$name: the bench did not build (log $out/build.log)"
+fi
+if ! make -s -C "$out/obj" -f Vbench.mk -j "$build_jobs" OPT_FAST=${OPT:--O0} OPT_GLOBAL=${OPT:--O0} \
+        > "$out/compile.log" 2>&1; then
+    tail -n 20 "$out/compile.log"
+    fail "$name: the bench did not compile (log $out/compile.log)"
+fi
+[ -x "$out/obj/bench" ] || fail "$name: no bench binary"
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+rm -rf "$out/runs"
+mkdir -p "$out/runs"
+for run in $runs; do
+    for start in $starts; do
+        echo "$run $start"
+    done
+done > "$out/jobs.txt"
+count=$(wc -l < "$out/jobs.txt")
+[ "$count" -gt 0 ] || fail "$name: no run to make"
+
+echo "powerup_starts: $count runs of $name, $jobs side by side"
+export out timeout_s
+xargs -P "$jobs" -L 1 sh -c '
+    run=$1; start=$2
+    test=${run%%+*}
+    then=""
+    case "$run" in *+*) then="+then=${run#*+}" ;; esac
+    log=$out/runs/$run.start$start.log
+    status=0
+    timeout "$timeout_s" "$out/obj/bench" +test="$test" $then +period_ns=13.333 \
+        +verilator+rand+reset+2 +verilator+seed+"$start" > "$log" 2>&1 || status=$?
+    echo "$status" > "$log.status"
+' sh < "$out/jobs.txt" || true
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+failed=0
+passed=0
+while read -r run start; do
+    log=$out/runs/$run.start$start.log
+    status=$(cat "$log.status" 2>/dev/null || echo none)
+    if [ "$status" = 0 ] && grep -q "^BENCH PASS$" "$log" && ! grep -q "^ERROR" "$log"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        first=$(grep -m 1 -E "^ERROR|BENCH FAIL" "$log" 2>/dev/null || echo "no verdict")
+        echo "  fail $run from start $start (exit $status): $first"
+    fi
+done < "$out/jobs.txt"
+
+if [ "$failed" -ne 0 ] || [ "$passed" -ne "$count" ]; then
+    fail "$name: $failed of $count runs failed"
+fi
+echo "powerup_starts: PASS $name: $passed runs from starts $(echo $starts | tr '\n' ' ')"
