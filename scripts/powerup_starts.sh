@@ -2,32 +2,15 @@
 # ==============================================================================
 # powerup_starts.sh    The top bench from random power-up starts
 # ==============================================================================
-# Usage: powerup_starts.sh NAME [NETLIST]
-#
-# Builds the top bench with the RTL of design.json, or with NETLIST and the
-# kit's cell models, in the simulator that the sign-off's bench runs in, and
-# runs each run of RUNS from each random power-up start of STARTS. A start N
-# sets every register and memory bit at random from seed N before time 0
-# (+verilator+rand+reset+2 +verilator+seed+N), as the sign-off's gate-level
-# runs do, so start numbers of the RTL name the same states as there.
-#
-# Settings (environment):
-#   STARTS     start numbers (default: 1 to 50)
-#   RUNS       runs, each "test" or "test+then" (default: every run of the
-#              sign-off's bench list; "+" joins a second scenario)
-#   BENCH      bench file (default tb/clarence_rdc_tb.sv)
-#   RTL_ROOT   folder that holds rtl/ (default: the project); a changed copy
-#              of the RTL can be run from elsewhere
-#   JOBS       runs side by side (default 4), BUILD_JOBS compile jobs
-#   OUT        build folder (default build/checks/powerup/NAME)
-#
-# The bench is compiled without optimization: it builds in about two minutes,
-# where the first try at -O1 had not built after ten, and a run then takes
-# seconds (OPT sets the level).
-#
-# Passes only when every run of every start printed BENCH PASS and exited 0.
-# A failed build, a missing file, a run that printed no verdict, a time-out
-# or a crash fails.
+# Usage: powerup_starts.sh NAME [NETLIST]. Without a netlist the RTL of
+# design.json is run. Environment: STARTS, RUNS ("test" or "test+then"),
+# BENCH, RTL_ROOT (a folder holding a changed copy of rtl/), JOBS, BUILD_JOBS,
+# OUT, OPT.
+
+# A start N sets every register and memory bit at random from seed N, as the
+# sign-off's gate-level runs do, so that a start number names the same state
+# there and here. The bench is compiled at -O0, which builds in about two
+# minutes where -O1 had not built after ten.
 
 set -eu
 
@@ -66,14 +49,38 @@ out=$(cd "$out" && pwd)
 list=$out/files.f
 
 # ------------------------------------------------------------------------------
+# Netlist flattening
+# ------------------------------------------------------------------------------
+# The kit's Verilog cell models are built on primitives with state tables,
+# and the simulator ran a final netlist with them to wrong det words (every
+# word two bits off). A netlist is therefore flattened into plain logic and
+# flip-flops from the cells' Liberty functions, with the clock gates from
+# tb/cell_models.v.
+if [ -n "$netlist" ]; then
+    command -v yosys > /dev/null || fail "yosys is not on PATH"
+    liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+    [ -f "$liberty" ] || fail "missing $liberty"
+    echo "powerup_starts: flattening $netlist"
+    if ! yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $liberty;
+                      read_verilog -overwrite $root/tb/cell_models.v;
+                      read_verilog -lib $sram;
+                      read_verilog $netlist;
+                      hierarchy -check -top clarence_rdc; proc; flatten; opt_clean;
+                      write_verilog -noattr $out/flat.v" > "$out/flatten.log" 2>&1; then
+        tail -n 20 "$out/flatten.log"
+        fail "$name: the netlist did not flatten (log $out/flatten.log)"
+    fi
+fi
+
+# ------------------------------------------------------------------------------
 # File list and build
 # ------------------------------------------------------------------------------
-# The RTL instantiates one kit cell, the scan clock gate; its model comes from
-# the kit as a library file, as do all cells of a netlist.
+# The RTL instantiates one kit cell, the scan clock gate, whose model comes
+# from the kit as a library file.
 {
     echo "$sram"
     if [ -n "$netlist" ]; then
-        echo "$netlist"
+        echo "$out/flat.v"
     else
         python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root" \
             || fail "design.json lists no files"
