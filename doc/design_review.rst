@@ -394,3 +394,77 @@ run or test that closes each finding.
        figure from its sign-off into the integration notes.
      - The sign-off IR check, R13, and the integration notes: 0.044%, set
        at a macro's supply connection as in Release 1.0.
+
+5 Top bench from any power-up state
+===================================
+
+The compact derivative's sign-off R13 failed nine gate-level runs of its
+final netlist from random start 1, and reruns of the sign-off's bench
+binaries from other random starts failed on the RTL and on Release 1.0's
+frozen final netlist too. The fault was the bench's, not the design's: the
+bench raised det_ready when its power-on reset fell and took the words of
+the first sys_clk edges, and judged the held-word rule before any reset,
+while the interface (section 7.1) lets det_valid keep its power-up value
+until E2 of the first sys reset. Release 1.0's sign-off passed only because
+its starts (all ones and starts 1 to 3) happened not to power up with
+det_valid set on the RTL and its netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - Id
+     - Failing case
+     - Fix
+     - Cover
+   * - B1
+     - Start 1, compact final netlist: det word e501 taken at 184.1 ns, so
+       every later word is compared one place off (nine runs). Start 69,
+       RTL: word c757 at 184.1 ns (nine of twelve runs). Starts 26, 42 and
+       73, Release 1.0's frozen final netlist: word 0c64 at 184.1 ns. Start
+       16, compact synthesized netlist: "det word ... changed ... before it
+       was taken" at 44.1 ns, before any reset. The RTL also failed every
+       run from starts 28, 31 and 47 of starts 1 to 50 (a held word changed
+       at 44.1 ns), the same in the sign-off's own RTL bench.
+     - From power-on until E2 of the first sys reset the bench keeps
+       det_ready low, takes no transfer and judges no rule on the det and
+       cmd ports; from then on every rule applies as before, mid-run resets
+       included. Nothing else in the bench changed.
+     - ``make powerup`` (the RTL from starts 1 to 50, every run),
+       ``make powerup-ci`` in continuous integration (the starts that had
+       failed), ``make powerup-netlist`` on each netlist that had failed,
+       and ``make powerup-faults`` (two RTL copies with a det port fault,
+       both caught). Results in the run record R15.
+
+Two more weaknesses of the bench were found while the power-up starts were
+brought to the project's simulator. They were not changed with the power-up
+fix, which touches nothing else, and stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - Id
+     - Finding
+     - Effect
+     - State
+   * - B2
+     - ``load_case`` reads each key value with ``atoi()``, which the
+       project's simulator and Icarus read without a sign, where Verilator
+       takes the sign.
+     - In the project's simulator every run that checks the final
+       coefficients, levels or slicer spacing fails on each negative key
+       value (for example COEF 2 reads -5, key read as 0), while the words
+       match. The sign-off's simulator is not affected.
+     - Open. Reading the value with ``$sscanf`` and ``%d`` made the RTL and
+       the compact final netlist pass in the project's simulator, in a copy
+       of the bench.
+   * - B3
+     - The ECC driver and the command filler both draw from the one
+       generator at the same time step after a sys_clk edge, and their order
+       is free.
+     - The ECC stimulus differs between simulators from the first command
+       on (2483 against 2489 beats in run adapt). The checks still hold,
+       since the ECC check compares with the beats that were driven.
+     - Open. Separate generators would give every simulator the same
+       stimulus.
