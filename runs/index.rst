@@ -150,3 +150,21 @@ measured in that run.
      - 0 / 0 / 1
      - 0
      - 331,698 / 331,490 / 341,215
+   * - `R15 <r15-bench-power-up.rst>`_ (top bench, power-up starts)
+     - 13
+     - bench and function checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `R16 <r16-release.rst>`_ (Release 1.1, all three)
+     - 13
+     - sign-off pass with the release bars
+     - +0.906 / +0.760 / +0.973
+     - 0
+     - +0.136 / +0.127 / +0.090
+     - 0 / 0 / 1
+     - 0
+     - 331,698 / 331,490 / 341,215
