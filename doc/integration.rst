@@ -15,13 +15,13 @@ Signals are routed on met1 to met4, and the supply grid uses met4 and met5.
 The ports, packets, registers and reset behaviour are specified in the
 interface document (Clarence-RDC interface, ports and registers).
 
-Chip integration receives three builds of the block. The frozen design is
-built and signed off on the kit as released. The ECO is built on the late kit
-update, which bans 14 cells and raises met1 to met3 capacitance by 12%, and
-is signed off with the same limits. Both have the outline above and belong to
-Release 1.0, whose release run R11 built them from a clean checkout and signed
-them off with the release bars. R11 gave the layouts and figures of the
-earlier run R10 unchanged. The ECO moves no macro, pin or grid shape, so the
+Chip integration receives three builds of the block, which together form
+Release 1.1 (release run R16). The frozen design is built and signed off on
+the kit as released. The ECO is built on the late kit update, which bans 14
+cells and raises met1 to met3 capacitance by 12%, and is signed off with the
+same limits. Both have the outline above, and their layouts and figures are
+those of Release 1.0's release run R11, which R16 repeated with final DEFs
+equal byte for byte. The ECO moves no macro, pin or grid shape, so the
 outline, pins and supply straps of sections 2 and 3 hold for both builds.
 Their netlist, timing and parasitics differ, and every figure below names the
 run it belongs to.
@@ -29,13 +29,19 @@ run it belongs to.
 The third build, the compact derivative, is laid out natively on the late kit
 update in a smaller outline, 1288.92 um wide and 1675.52 um high, with the
 same function, ports, clocks and budgets. Section 11 gives its outline, pins,
-grid, clock latency, ECC slack, power and views, from its sign-off run R13.
-A chip built on the kit as released takes the frozen design. A new chip on
-the late kit update takes the compact derivative, and the ECO serves a chip
-whose floorplan already holds Release 1.0's outline. The derivative passed
-every sign-off check in R13 but the gate-level bench, whose runs stay open
-because the bench reads outputs before its power-on reset has acted (run
-record R13), so it is not signed off.
+grid, clock latency, ECC slack, power and views, from its sign-off run R13,
+whose layout R16 repeated and signed off. The following table gives the build
+that a chip takes from Release 1.1.
+
+=========================================  ==================  ========================
+Chip                                       Build               Views
+=========================================  ==================  ========================
+on the kit as released                     frozen design       ``make views``
+new, on the late kit update                compact derivative  ``make compact-views``
+Release 1.0's outline, late kit update     ECO                 ``make eco-views``
+=========================================  ==================  ========================
+
+All three builds ended SIGNOFF PASS with the release bars in R16.
 
 2 Pins
 ======
@@ -323,7 +329,8 @@ on its pin layer, so a parent's wire that ends on a pin meets drawn metal.
 The ECO's SPEF and timing models use the late kit update's met1 to met3
 capacitance, and its netlist holds none of the banned cells. A chip built on
 the kit as released must take the frozen design's views, and a chip built on
-the late kit update must take the ECO's.
+the late kit update must take the compact derivative's (section 11) or, where
+its floorplan holds Release 1.0's outline, the ECO's.
 
 The SDC of each mode holds the clocks, the derates, the scan control values,
 the slew limit and the exceptions of the reset inputs and the clock crossings.
@@ -362,6 +369,11 @@ The following limits apply to the views and to the figures above.
 
 11 Compact derivative
 =====================
+
+The derivative's figures in this section come from its sign-off run R13.
+Release 1.1's release run R16 rebuilt the same final layout, byte for byte,
+signed it off with the release bars and measured the same clock latencies,
+port slacks and view differences.
 
 11.1 Outline and pins
 ---------------------
