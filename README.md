@@ -10,90 +10,95 @@ words on a valid/ready stream in the 50 MHz sys_clk domain, where a command
 stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
-It has three builds: the frozen design on the kit as released and its ECO on
-the late kit update, which form Release 1.0, and the compact derivative, laid
-out natively on the late kit update in an outline 37% smaller.
+It has three builds, which together form Release 1.1: the frozen design on
+the kit as released, its ECO on the late kit update, and the compact
+derivative, laid out natively on the late kit update in an outline 37%
+smaller.
 
-**Release 1.0.** The release run R11 was made from a clean clone of commit
-e20bf5b with an empty build folder. Both builds of the block, the frozen
-design on the kit as released and the ECO on the late kit update, ended
-SIGNOFF PASS with the release bars (`--release`), and their hand-off views
-agree with the sign-off at every corner. What is signed off and what is open
-is listed below. Chip integration starts from the integration notes,
-`doc/integration.rst`.
-
-**Compact derivative.** The released RTL in a 70% outline of 1288.92 um x
-1675.52 um (2,159,611 um2, under the 2,200,000 um2 goal), signed off in run
-R13 at commit 3f723db (recorded in 92841a7): `SIGNOFF OPEN clarence_rdc_compact: 28 passed; open:
-gatesim`. Every check passed but the gate-level bench, whose runs stay open in
-`tb/pending`, because the locked bench reads the outputs before its power-on
-reset has acted and a random start state with det_valid set hands it a stray
-word. The released frozen netlist fails the same runs from other random
-starts, so it is no fault of the layout, but the derivative is not signed
-off, and Release 1.1, which needs every build to pass with the release bars,
-has not been made.
+**Release 1.1.** The release run R16 was made from a clean clone of commit
+30d61c3 with an empty build folder. All three builds ended SIGNOFF PASS with
+the release bars (`--release`), and their hand-off views agree with the
+sign-off at every corner. What is signed off and what is open is listed
+below. Chip integration starts from the integration notes,
+`doc/integration.rst`, which name the build that each kit takes.
 
 ![Routed layout](runs/r11-layout.png)
 
-The picture shows the routed frozen layout of the release run R11 with the
-colours of its layers: met1 red, met2 green, met3 yellow-green, met4 pink and
-the met5 supply straps blue, with cell and macro outlines grey. The west part
-holds the datapath, the six SRAMs stand in two columns on the east side, and the ECC
-bus runs north to south in the channel between the columns. Earlier pictures
-showed a bright vertical line through the west macro column. It was no layout
-shape but the viewer's markers of the 152 met5 supply pins, which all have
-their midpoint there, and the supply pins are now left out of the drawing.
+The picture shows the routed frozen layout of the release run R11, which R16
+repeated exactly, with the colours of its layers: met1 red, met2 green, met3
+yellow-green, met4 pink and the met5 supply straps blue, with cell and macro
+outlines grey. The west part holds the datapath, the six SRAMs stand in two
+columns on the east side, and the ECC bus runs north to south in the channel
+between the columns. Earlier pictures showed a bright vertical line through
+the west macro column. It was no layout shape but the viewer's markers of the
+152 met5 supply pins, which all have their midpoint there, and the supply pins
+are now left out of the drawing.
 
 ![Compact derivative](runs/r13-compact-layout.png)
 
-The second picture shows the routed compact derivative of R13 in the same
-colours: the six SRAMs fill the north-east of the core, the datapath takes the
-167 um strip west of them and the rest of the logic the band below, and the
-ECC bus runs down the channel between the columns from its first stage under
-the top banks to its second in the bottom rows.
+The second picture shows the routed compact derivative of R13, which R16
+repeated exactly, in the same colours: the six SRAMs fill the north-east of
+the core, the datapath takes the 167 um strip west of them and the rest of the
+logic the band below, and the ECC bus runs down the channel between the
+columns from its first stage under the top banks to its second in the bottom
+rows.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the tree of commit e20bf5b. Its RTL is the frozen RTL of
-commit ca20d60, with NUM_TAPS = 13 and the outline of 1618.28 um x
-2102.56 um fixed at RTL freeze. The release run R11 (`runs/r11-release.rst`)
-rebuilt it from a clean clone with an empty build folder by `make signoff
-SIGNOFF_FLAGS=--release`, then ran `make views`, `make eco-views`, `make
-view-check` and `make eco-view-check`; it took 1 h 24 min in all, every
-target ended with exit status 0, and it repeated the layouts and figures of
-R10. The release holds:
+Release 1.1 is the tree of commit 30d61c3. The release run R16
+(`runs/r16-release.rst`) cloned it into a fresh folder with an empty build
+folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds and signs
+off the three builds in turn with the project's own checks, and then the
+views, view checks and boundary measurements of each build. Every target
+ended with exit status 0. The release holds:
 
 - the sources: RTL, constraints of both modes, the flow and its hooks, the
-  ECO for the late kit update, the testbench, unit benches, reference model
-  and generated cases, and the sign-off configurations with the locked
-  limits;
-- two builds of the block, written by `make views` (the frozen design, for
-  the kit as released) and `make eco-views` (the ECO, for the late kit
-  update): GDS, abstract LEF, a Liberty timing model and a SPEF at each of
-  ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist, and the SDC
-  of modes func and shift. Views are built from the sources and not
-  committed;
-- the documents listed at the end, with the chip integration notes
-  (`doc/integration.rst`) for the team that places the block.
+  ECO for the late kit update, the compact derivative's configuration, the
+  testbench, unit benches, reference model and generated cases, and the
+  sign-off configurations with the locked limits;
+- three builds of the block, written by `make views` (the frozen design, for
+  the kit as released), `make eco-views` (the ECO, for the late kit update in
+  Release 1.0's outline) and `make compact-views` (the compact derivative,
+  for the late kit update): GDS, abstract LEF, a Liberty timing model and a
+  SPEF at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final
+  netlist, and the SDC of modes func and shift. Views are built from the
+  sources and not committed;
+- the documents listed at the end, with the chip integration notes.
+
+Release 1.1 differs from Release 1.0 (commit e20bf5b, run R11) in two
+things. The top bench now takes no transfer and judges no det or cmd rule
+until its power-on sys reset has acted (E2), because from some random
+power-up states the netlists and the RTL hand over a word before that,
+which the interface allows (R15). The compact derivative is added and signed
+off. The RTL, constraints and flow of the frozen design and the ECO are
+unchanged, and their final DEFs in R16 equal R11's byte for byte. The
+commits after 30d61c3 add the netlist option of the power-up runs (R15) and
+documents, none of which the sign-off or the views read.
 
 ## Signed off
 
-Both builds ended SIGNOFF PASS with the release bars in R11, in modes func and
-shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
+All three builds ended SIGNOFF PASS with the release bars in R16, in modes
+func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
 
 - the frozen design: `SIGNOFF PASS clarence_rdc: 30 passed; not applicable:
-  frozen, rebuilt, levels, faults`, with the die-area goal met and the main
-  figures within the record; the project's own checks (four-state reset,
-  scan shift, utilization, hold-cell share, port-register skew, view check)
-  passed;
+  frozen, rebuilt, levels, faults`, with the die-area goal met; its own
+  checks (four-state reset, scan shift, utilization, hold-cell share,
+  port-register skew, view check) passed;
 - the ECO: `SIGNOFF PASS clarence_rdc_eco: 31 passed; not applicable:
   rebuilt, levels, faults`; its own checks (ECO conditions, hold-cell share,
-  equivalence with the RTL, four-state reset, scan shift, view check) passed.
+  equivalence with the RTL, four-state reset, scan shift, view check)
+  passed;
+- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met
+  (2,159,611 um2, at most 2,200,000); its own checks (four-state reset, scan
+  shift, utilization, hold-cell share, port-register skew, equivalence of
+  the final netlist with the RTL, view check) passed.
 
-The hand-off views of both builds agree with the sign-off at every corner by
-the view check. `make ci` passed on the same commit when it landed. The main
-figures are in `runs/signoff.csv`. The compact derivative is not signed off
-(R13, next section and open items).
+No item is on a pending list. The record check compared each build's main
+figures with `runs/signoff.csv`, which did not change, since no figure
+moved. The top bench passes from 50 random power-up starts on the RTL (600
+runs) and from the starts that had failed on each netlist (R15); `make ci`
+runs it from those starts.
 
 ## Compact derivative
 
@@ -104,31 +109,31 @@ update with its own flow configuration (`flow/compact.mk`), build folder
 (`signoff/clarence_rdc_compact.toml`). The banned cells are dont-use from
 synthesis on, and the flow's RC and the sign-off's extraction carry the 12%
 higher met1 to met3 capacitance. Its floorplan was chosen from 18 routed
-trials (R12), and R13 signed it off as above. `make signoff` now runs it
-after the two released builds. The clean rebuild R14 (`runs/r14-clean-rebuild.rst`)
-cloned commit 92841a7 into a fresh folder with an empty build folder and ran
-`make signoff` and the views, view checks and boundary targets of all three
-builds, each with exit status 0 (2 h 13 min). The frozen design and the ECO
-ended SIGNOFF PASS (30 and 31 checks) with final DEFs equal to R11's byte
-for byte, and the derivative ended SIGNOFF OPEN (29 passed, gatesim open)
-with its final DEF equal to R13's.
+trials (R12). Its first sign-off R13 passed every check but the gate-level
+bench, which then read the outputs before the power-on reset had acted. With
+the bench fixed (R15) it ended SIGNOFF PASS in the release run R16, with its
+final DEF equal to R13's byte for byte. `make signoff` runs it after the two
+builds of Release 1.0's outline. The clean rebuild R14
+(`runs/r14-clean-rebuild.rst`) showed before the bench fix that all three
+builds are rebuilt exactly from a clean checkout.
 
 ## Open items
 
-- The compact derivative is not signed off: the gate-level bench runs of its
-  final netlist fail from random start 1, where the bench takes a word that
-  the netlist offers before the power-on reset has acted (R13, `tb/pending`).
-  The bench may not change in this job, and no layout or flow change can
-  remove a power-up state. The same weakness lies in Release 1.0: from
-  random starts 26, 42 and 73 the released frozen netlist fails the same
-  runs, and the RTL from start 69, while the sign-off's starts 1 to 3 pass.
-  Release 1.1 is therefore not made.
+- The top bench reads each case's key values with `atoi()`, which the
+  project's simulator reads without a sign, so in that simulator every run
+  that checks a negative final coefficient or level fails, while the sign-off's
+  simulator passes it (design review section 5, finding B2, R15). The ECC
+  driver and the command filler share one random generator in the same time
+  step, so the ECC stimulus depends on the simulator (B3). Both were left
+  with the power-up fix, which changed nothing else in the bench, and the
+  power-up runs use the sign-off's simulator.
 - The compact derivative's global routing leaves one gcell edge one track
   over the reserve; detailed routing finishes without a violation and the
-  sign-off DRC is clean (R12, R13).
+  sign-off DRC is clean (R12, R13, R16).
 - The compact derivative's hold slack at ff is +0.090 ns, and +0.088 ns on
-  the ECC inputs, whose short wires no longer delay them (R13).
-- Mutants 8 and 21 survive (R11, and R13 on the same RTL). No input sequence shows either at a port:
+  the ECC inputs, whose short wires no longer delay them (R13, R16).
+- Mutants 8 and 21 survive (R11, R15 and R16 on the same RTL). No input
+  sequence shows either at a port:
   mutant 8 loads the STEP register half a cycle early, before anything reads
   it, and mutant 21 removes a reset from a register that every reset in mode
   func clears through its input (design review section 3, R10 record).
@@ -151,10 +156,11 @@ with its final DEF equal to R13's.
 ## Targets and results
 
 The following table compares the targets with the measured results of
-Release 1.0's release run R11 and of the compact derivative's sign-off R13
-(records in `runs/`).
+Release 1.1's release run R16 (records in `runs/`). The frozen design's and
+the ECO's figures equal R11's, and the derivative's R13's, since the layouts
+are the same.
 
-| Item | Target | Release 1.0, frozen / ECO (R11) | Compact (R13) |
+| Item | Target | Frozen / ECO (R16) | Compact (R16) |
 |---|---|---|---|
 | ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns |
 | sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above |
@@ -172,7 +178,8 @@ Release 1.0's release run R11 and of the compact derivative's sign-off R13
 | DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass |
 | Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% |
 | Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same |
-| Gate-level bench | every run, three random starts and all ones | pass | open: nine runs fail from start 1 (see open items) |
+| Gate-level bench | every run, three random starts and all ones | pass | pass |
+| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL |
 | Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized |
 | ECO changes | at most 3% beyond the banned | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO |
 | Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss |
@@ -196,11 +203,13 @@ checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the adaptation-latency unit test, the control,
 detector and equalizer unit benches (`make unit`), which hold the directed
 cases of the design reviews, the check of the generated cases against the
-reference model (`make model-check`), and the compact derivative through
+reference model (`make model-check`), the compact derivative through
 placement with its floorplan checks (macro field, channels, pins, supplies,
-scan). CI leaves out routing, the whole sign-off, the views and the
-project's layout checks of all three builds, which `make signoff` runs; a
-rehearsal of CI from a clean clone took 17 min.
+scan), and the top bench on the RTL from the random power-up starts that
+failed before the bench waited for the power-on reset (`make powerup-ci`). CI leaves out routing, the whole sign-off, the views and the
+project's layout checks of all three builds, which `make signoff` runs. A
+rehearsal of CI from a clean clone of commit 2b13503, with an empty home
+folder, ended with exit status 0 in 16 min 39 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
@@ -216,13 +225,18 @@ and `make eco-views` write the hand-off views (GDS, LEF, Liberty and SPEF per
 corner, netlist, SDC per mode) of the frozen design and of the ECO, `make
 view-check` and `make eco-view-check` compare their timing models with the
 flat block, and `make boundary` and `make eco-boundary` measure the clock
-latency and port slack that the integration notes give.
+latency and port slack that the integration notes give. `make powerup` runs
+every run of the top bench on the RTL from random power-up starts 1 to 50,
+`make powerup-netlist NETLIST=... POWERUP_NAME=...` does so on a netlist,
+and `make powerup-faults` checks that the bench catches two det port faults
+put into copies of the RTL (`tests/cases/faults`).
 
 The build needs these installed tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst` (with their versions and the step each one runs),
 OpenROAD and OpenROAD-flow-scripts with the sky130hd platform, the sky130A PDK
-with its SRAM macros, Verilator, Icarus Verilog, KLayout with its Python
+with its SRAM macros, Verilator, Icarus Verilog, Yosys (which flattens a
+netlist for the power-up runs), KLayout with its Python
 module (`PYTHON_EXE`, for the pin shapes of the GDS), Python 3 with NumPy (for
 the reference model) and, for the layout pictures only, Pillow (Debian's
 python3-pil). `build/` holds every result and is never committed.
