@@ -4,8 +4,8 @@
 # ==============================================================================
 # Usage: powerup_starts.sh NAME [NETLIST]. Without a netlist the RTL of
 # design.json is run. Environment: STARTS, RUNS ("test" or "test+then"),
-# BENCH, RTL_ROOT (a folder holding a changed copy of rtl/), JOBS, BUILD_JOBS,
-# OUT, OPT.
+# BENCH, BENCH_INC (the folder of the bench's runs file), RTL_ROOT (a folder
+# holding a changed copy of rtl/), JOBS, BUILD_JOBS, OUT, OPT.
 
 # A start N sets every register and memory bit at random from seed N, as the
 # sign-off's gate-level runs do, so that a start number names the same state
@@ -28,6 +28,7 @@ netlist=${2:-}
 starts=${STARTS:-$(seq 1 50)}
 runs=${RUNS:-"adapt backpressure ch_reset ch_reset_short commands ecc iso2t noisy registers settings+directed sys_reset+held_sys_reset workload"}
 bench=${BENCH:-tb/clarence_rdc_tb.sv}
+bench_inc=${BENCH_INC:-tb}
 rtl_root=${RTL_ROOT:-$root}
 jobs=${JOBS:-4}
 build_jobs=${BUILD_JOBS:-4}
@@ -39,10 +40,11 @@ command -v verilator > /dev/null || fail "the simulator (verilator) is not on PA
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$bench" \
-            tb/clarence_rdc_tb_runs.svh design.json; do
+            "$bench_inc/clarence_rdc_tb_runs.svh" design.json; do
     [ -f "$file" ] || fail "missing $file"
 done
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "no netlist $netlist"
+bench_inc=$(cd "$bench_inc" && pwd)
 
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -97,7 +99,7 @@ if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
         --cc --exe --main --prefix Vbench --top-module clarence_rdc_tb -o bench \
         --output-split 20000 --output-split-cfuncs 1000 --Mdir "$out/obj" \
-        -I"$root/tb" -I"$rtl_root/rtl" -f "$list" > "$out/build.log" 2>&1; then
+        -I"$bench_inc" -I"$rtl_root/rtl" -f "$list" > "$out/build.log" 2>&1; then
     tail -n 20 "$out/build.log"
     fail "$name: the bench did not build (log $out/build.log)"
 fi
