@@ -65,6 +65,9 @@ FLOORPLAN_LIMITS   = TARGET_UTILIZATION=70
 CHECK_OUTPUTS      = RESET_X_OUT=$(BUILD)/checks/reset_x SCAN_SHIFT_OUT=$(BUILD)/checks/scan_shift
 RC_PLATFORM        = $(BUILD)/platform
 endif
+ifeq ($(SPARE),1)
+FLOW_EXTRA_INPUTS += flow/spare.mk flow/spare_post_tapcell.tcl flow/spares.tcl
+endif
 
 ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
             RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) RDC_PLATFORM=$(RDC_ROOT)/$(BUILD)/platform \
@@ -259,6 +262,15 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.odb
 	DB=$(RESULTS)/3_place.odb CONFIG=flow/config.mk $(FLOORPLAN_LIMITS) $(PNR) scripts/check_floorplan.tcl
 
+# Spare groups of the spare base: count and mix, reach, ties and scan, on the
+# placed database and, once it exists, the final one
+.PHONY: check-spares
+check-spares: $(RESULTS)/3_place.odb
+	DB=$(RESULTS)/3_place.odb CHAINS=$(CHAIN_REPORT) $(CHECK_PNR) scripts/check_spares.tcl
+	if [ -f $(RESULTS)/6_final.odb ]; then \
+	    DB=$(RESULTS)/6_final.odb CHAINS=$(CHAIN_REPORT) $(CHECK_PNR) scripts/check_spares.tcl; \
+	fi
+
 check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	for mode in func shift flow; do \
 	    DB=$(RESULTS)/3_place.odb MODE=$$mode SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
@@ -383,10 +395,12 @@ unit:
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
-# early sign-off, the compact derivative through placement with its floorplan
-# checks, and the top bench from the power-up starts of POWERUP_CI_STARTS. The
-# function checks and the power-up starts run beside the flow, since none needs
-# another's results, and their reports are printed when all have ended.
+# early sign-off, the compact derivative and the spare base through placement
+# with their floorplan and spare checks, the top bench from the power-up starts
+# of POWERUP_CI_STARTS, and revision 2's patches with the runs of its bench
+# that read ID and STATUS. The function checks, the power-up starts and the
+# revision-2 runs go beside the flow, since none needs another's results, and
+# their reports are printed when all have ended.
 CI_FUNCTION = build/signoff/function
 # The flow through placement is done within a few minutes, and the mutant runs
 # then have the machine to themselves, so they take every core.
@@ -396,14 +410,18 @@ ci:
 	signoff run signoff/clarence_rdc.toml --only lock,design,bench,mutants,coverage \
 	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory powerup-ci > $(BUILD)/ci_powerup.log 2>&1 & powerup=$$!; \
+	$(MAKE) --no-print-directory rev2-ci > $(BUILD)/ci_rev2.log 2>&1 & rev2=$$!; \
 	status=0; \
-	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan; do \
+	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan \
+	              spare-check-floorplan spare-check-spares; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
 	wait $$powerup || { echo "make ci: power-up starts failed"; status=1; }; \
+	wait $$rev2 || { echo "make ci: revision-2 bench runs failed"; status=1; }; \
 	cat $(BUILD)/ci_function.log; \
 	tail -n 20 $(BUILD)/ci_powerup.log; \
+	tail -n 20 $(BUILD)/ci_rev2.log; \
 	exit $$status
 
 clean:
@@ -536,11 +554,173 @@ equiv-final: $(BUILD)/final/6_final_functional.v
 
 # The sign-off command and the project's own checks; each runs even when an
 # earlier one failed, and the target fails if any did.
+LEVEL_CONFIG ?= signoff/clarence_rdc_compact.toml
+LEVEL_CHECKS ?= reset-x scan-shift utilization hold-share port-skew equiv-final view-check
 compact-checks: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
-	signoff run signoff/clarence_rdc_compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in reset-x scan-shift utilization hold-share port-skew equiv-final view-check; do \
-	    $(MAKE) --no-print-directory $$check || { echo "make compact-signoff: $$check failed"; status=1; }; \
+	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(LEVEL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "make $(LEVEL_CONFIG): $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+endif
+
+# ------------------------------------------------------------------------------
+# Spare base on the compact outline
+# ------------------------------------------------------------------------------
+# The released RTL in the compact outline with spare cell groups, a level of
+# its own beside the compact derivative: spare-place, spare-gds, spare-views,
+# spare-check-spares and the like, and spare-signoff for its sign-off and own
+# checks.
+SPARE_BUILD := build/spare
+SPARE_MAKE   = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FLOW_CONFIG=flow/spare.mk COMPACT=1 SPARE=1 \
+               LEVEL_CONFIG=signoff/clarence_rdc_compact_spare.toml \
+               LEVEL_CHECKS="reset-x scan-shift utilization hold-share port-skew equiv-final view-check check-spares"
+
+.PHONY: spare spare-signoff check-spares
+spare:
+	+$(SPARE_MAKE) gds
+spare-signoff:
+	+$(SPARE_MAKE) compact-checks
+spare-%:
+	+$(SPARE_MAKE) $*
+
+# ------------------------------------------------------------------------------
+# Revision 2 in metal on the spare base
+# ------------------------------------------------------------------------------
+# Register map revision 2 made on the spare base's final routed layout in
+# spare cells and metal. The RTL and bench of revision 2 are patched copies in
+# build/rev2/src. Its targets run in the spare base's make, whose kit copies
+# and platform they share: rev2-sources, rev2-synth, rev2 (the layout),
+# rev2-views, rev2-view-check, rev2-check, rev2-powerup-ci, rev2-cross and
+# rev2-signoff.
+.PHONY: rev2
+rev2:
+	+$(SPARE_MAKE) rev2-layout
+rev2-%:
+	+$(SPARE_MAKE) rev2-$*-in-spare
+
+ifeq ($(SPARE),1)
+REV2_BUILD   := build/rev2
+REV2_SRC     := $(REV2_BUILD)/src
+REV2_STAMPS  := $(REV2_BUILD)/stamps
+REV2_START   := $(REV2_BUILD)/start
+REV2_SYNTH   := $(REV2_BUILD)/synth
+REV2_VIEWS   := $(REV2_BUILD)/views
+REV2_WORK    := $(REV2_BUILD)/orfs
+REV2_RESULTS := $(REV2_WORK)/results/sky130hd/clarence_rdc/rev2
+REV2_LOGS    := $(REV2_WORK)/logs/sky130hd/clarence_rdc/rev2
+REV2_REPORTS := $(REV2_WORK)/reports/sky130hd/clarence_rdc/rev2
+REV2_RTL      = $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_BENCH    = $(REV2_SRC)/tb/clarence_rdc_tb.sv
+REV2_PATCHES  = eco/rev2_rtl.patch eco/rev2_tb.patch
+# The runs of the revision-2 bench, as its design file lists them
+REV2_RUNS     = adapt backpressure ch_reset ch_reset_short commands ecc iso2t noisy registers+overflow_status \
+                settings+directed sys_reset+held_sys_reset workload
+REV2_BENCH_ENV = RTL_ROOT=$(REV2_SRC) BENCH=$(REV2_BENCH) BENCH_INC=$(REV2_SRC)/tb
+REV2_ORFS     = $(ORFS) WORK_HOME=$(RDC_ROOT)/$(REV2_WORK) FLOW_VARIANT=rev2
+
+.PHONY: rev2-layout rev2-sources-in-spare rev2-synth-in-spare rev2-views-in-spare rev2-view-check-in-spare
+.PHONY: rev2-check-in-spare rev2-powerup-ci-in-spare rev2-cross-in-spare rev2-signoff-in-spare
+
+# Patched copies of the RTL and bench
+$(eval $(call stamp,rev2_sources,$(REV2_PATCHES) scripts/rev2_sources.sh $(RTL) $(wildcard tb/*.sv tb/*.svh),))
+$(REV2_SRC)/applied: $(STAMPS)/rev2_sources.sha
+	rm -rf $(REV2_SRC)
+	sh scripts/rev2_sources.sh $(REV2_SRC)
+	touch $@
+rev2-sources-in-spare: $(REV2_SRC)/applied
+
+# Revision 2 resynthesized, the reference of the equivalence checks
+$(eval $(call stamp,rev2_synth,$(STAMPS)/rev2_sources.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk $(FLOW_EXTRA_INPUTS),$(NUM_TAPS)))
+$(REV2_SYNTH)/clarence_rdc.v: RTL = $(REV2_RTL)
+$(REV2_SYNTH)/clarence_rdc.v: $(STAMPS)/rev2_synth.sha $(REV2_SRC)/applied $(SRAM_LIB) $(KIT_UPDATE)
+	$(call run_synthesis,$(REV2_SYNTH))
+rev2-synth-in-spare: $(REV2_SYNTH)/clarence_rdc.v
+
+# The change on a copy of the base's final database, which stays the start of
+# the sign-off comparison
+$(eval $(call stamp,rev2_eco,$(STAMPS)/gds.sha eco/rev2.tcl flow/global_route.tcl flow/pin_shapes.py $(FLOW_SDC),))
+$(REV2_RESULTS)/6_1_fill.odb: $(STAMPS)/rev2_eco.sha $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	rm -rf $(REV2_START) $(REV2_WORK)
+	mkdir -p $(REV2_START) $(REV2_LOGS) $(REV2_REPORTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(CHAIN_REPORT) $(REV2_START)/
+	START=$(REV2_START)/6_final.odb KIT=$(KIT) RESULTS=$(REV2_RESULTS) REPORTS=$(REV2_REPORTS) \
+	    SDC=$(FLOW_SDC) SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) \
+	    $(PNR) eco/rev2.tcl > $(REV2_LOGS)/rev2.log 2>&1 || { tail -20 $(REV2_LOGS)/rev2.log; exit 1; }
+	grep '^FIGURE' $(REV2_LOGS)/rev2.log
+
+$(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_1_fill.odb
+	cp $(REV2_RESULTS)/6_1_fill.sdc $(REV2_RESULTS)/6_final.sdc
+	$(REV2_ORFS) do-6_report do-gds
+	$(PYTHON_EXE) flow/pin_shapes.py $@
+
+$(REV2_BUILD)/final/6_final_functional.v: $(REV2_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	DB=$(REV2_RESULTS)/6_final.odb OUT=$(REV2_BUILD)/final/6_final $(PNR) flow/write_views.tcl > $(REV2_BUILD)/final/write_views.log 2>&1 \
+	    || { tail $(REV2_BUILD)/final/write_views.log; exit 1; }
+
+rev2-layout: $(REV2_RESULTS)/6_final.gds $(REV2_BUILD)/final/6_final_functional.v
+
+# Hand-off views of revision 2
+$(eval $(call view_rules,$(REV2_VIEWS),$(REV2_RESULTS)/6_final.odb,$(REV2_RESULTS)/6_final.def,$(REV2_RESULTS)/6_final.gds,$(KIT_RULES),$(REV2_RESULTS)/6_final.gds $(KIT_UPDATE)))
+rev2-views-in-spare: $(addprefix $(REV2_VIEWS)/,$(VIEW_FILES))
+rev2-view-check-in-spare: rev2-views-in-spare
+	$(call view_check,$(REV2_VIEWS),$(REV2_RESULTS)/6_final.odb,$(REV2_BUILD)/view_check)
+
+# The project's own checks of revision 2: hold-cell share before and after
+# the change, the final netlist against the revision-2 RTL, the four-state
+# reset and the scan shift on it, port-register skew on the sign-off's
+# extraction, the spare cells with those that the change took, and the
+# supply grid on every layer
+rev2-check-in-spare: $(REV2_BUILD)/final/6_final_functional.v $(REV2_SYNTH)/clarence_rdc.v
+	DB=$(RESULTS)/6_final.odb $(HOLD_SHARE_LIMITS) $(CHECK_PNR) scripts/hold_share.tcl
+	DB=$(REV2_RESULTS)/6_final.odb $(HOLD_SHARE_LIMITS) $(CHECK_PNR) scripts/hold_share.tcl
+	$(MAKE) --no-print-directory rev2-equiv-final-in-spare
+	RESET_X_OUT=$(REV2_BUILD)/checks/reset_x scripts/reset_x_check.sh $(REV2_BUILD)/final/6_final.v
+	SCAN_SHIFT_OUT=$(REV2_BUILD)/checks/scan_shift scripts/scan_shift.sh $(REV2_BUILD)/final/6_final.v $(REV2_START)/scan_chains.rpt
+	for corner in $(CORNER_NAMES); do for mode in func shift; do \
+	    spef=$(REV2_BUILD)/signoff/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "rev2-check: no $$spef, so the routed port check cannot run"; exit 1; }; \
+	    CORNER=$$corner MODE=$$mode DB=$(REV2_RESULTS)/6_final.odb SPEF=$$spef $(CHECK_PNR) scripts/port_skew.tcl || exit 1; \
+	done; done
+	DB=$(REV2_RESULTS)/6_final.odb CHAINS=$(REV2_START)/scan_chains.rpt USED="$$(cat $(REV2_REPORTS)/rev2_spares_used.txt)" \
+	    $(CHECK_PNR) scripts/check_spares.tcl
+	python3 scripts/special_nets.py $(REV2_START)/6_final.def $(REV2_RESULTS)/6_final.def
+
+# Layers of the GDS that the change drew anew, against the base
+.PHONY: rev2-layers-in-spare
+rev2-layers-in-spare: $(REV2_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds | tee $(REV2_BUILD)/gds_layers.txt
+
+.PHONY: rev2-equiv-final-in-spare
+rev2-equiv-final-in-spare: RTL = $(REV2_RTL)
+rev2-equiv-final-in-spare: SYNTH_DIR = $(REV2_SYNTH)
+rev2-equiv-final-in-spare: $(REV2_BUILD)/final/6_final_functional.v $(REV2_SYNTH)/clarence_rdc.v
+	$(call run_equivalence,$(REV2_BUILD)/equiv_final,$<)
+
+# The top bench of revision 2 from the power-up starts of continuous
+# integration, and each bench failing on the other revision
+rev2-powerup-ci-in-spare: $(REV2_SRC)/applied
+	STARTS="$(POWERUP_CI_STARTS)" JOBS=$(POWERUP_JOBS) $(REV2_BENCH_ENV) RUNS="$(REV2_RUNS)" \
+	    OUT=$(REV2_BUILD)/checks/powerup_ci sh scripts/powerup_starts.sh rev2_ci
+
+rev2-cross-in-spare: $(REV2_SRC)/applied
+	OUT=$(REV2_BUILD)/checks/cross sh scripts/rev2_cross.sh $(REV2_SRC)
+
+# For continuous integration: the patches applied, the runs of the
+# revision-2 bench that read ID and STATUS, and each bench on the other RTL
+.PHONY: rev2-ci-in-spare
+rev2-ci-in-spare: $(REV2_SRC)/applied
+	STARTS=1 JOBS=2 BUILD_JOBS=2 $(REV2_BENCH_ENV) RUNS="registers+overflow_status commands backpressure" \
+	    OUT=$(REV2_BUILD)/checks/ci sh scripts/powerup_starts.sh rev2_bench
+	BUILD_JOBS=2 OUT=$(REV2_BUILD)/checks/cross sh scripts/rev2_cross.sh $(REV2_SRC)
+
+rev2-signoff-in-spare: rev2-layout $(REV2_SYNTH)/clarence_rdc.v
+	status=0; \
+	signoff run signoff/clarence_rdc_compact_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(REV2_BUILD)/signoff || status=1; \
+	for check in rev2-check-in-spare rev2-view-check-in-spare rev2-powerup-ci-in-spare; do \
+	    $(MAKE) --no-print-directory $$check || { echo "make rev2-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 endif
