@@ -2,6 +2,8 @@
 # ==============================================================================
 # small_picture.py    reduce a layout picture for run records
 # ==============================================================================
+import os
+import re
 import sys
 
 from PIL import Image, ImageDraw, ImageFont
@@ -54,6 +56,47 @@ def add_legend(image, entries):
 
 
 # ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# With MARK_DEF set, the spare groups of that DEF are ringed. The picture
+# shows the die centred with an equal margin on each side, at one scale in x
+# and y.
+SPARE_COLOUR = (255, 255, 255)
+
+
+def spare_groups(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    groups = {}
+    for name, x, y in re.findall(r"- (spare_g\d+)_\S+ \S+ .*?\+ FIXED \( (\d+) (\d+) \)", text):
+        groups.setdefault(name, []).append((int(x) / units, int(y) / units))
+    if not groups:
+        sys.exit(f"small_picture.py: no spare groups in {path}")
+    centres = [(sum(x for x, y in cells) / len(cells), sum(y for x, y in cells) / len(cells)) for cells in groups.values()]
+    return die, centres
+
+
+def spare_points(image, path):
+    die, centres = spare_groups(path)
+    width, height = die[2] - die[0], die[3] - die[1]
+    scale = (image.height - image.width) / (height - width)
+    margin_x = (image.width - width * scale) / 2
+    margin_y = (image.height - height * scale) / 2
+    points = [(margin_x + (x - die[0]) * scale, image.height - margin_y - (y - die[1]) * scale) for x, y in centres]
+    print(f"{path}: {len(points)} spare groups marked")
+    return points
+
+
+def draw_rings(image, points, factor):
+    draw = ImageDraw.Draw(image)
+    radius = max(4, image.width // 90)
+    for x, y in points:
+        px, py = x * factor, y * factor
+        draw.ellipse([px - radius, py - radius, px + radius, py + radius], outline=SPARE_COLOUR, width=2)
+
+
+# ------------------------------------------------------------------------------
 # Reduction
 # ------------------------------------------------------------------------------
 if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and sys.argv[4] != "routed"):
@@ -71,6 +114,12 @@ if legend:
     if missing:
         sys.exit(f"small_picture.py: {source} lacks the legend colours of: {', '.join(missing)}")
 
+rings = []
+if "MARK_DEF" in os.environ:
+    rings = spare_points(image, os.environ["MARK_DEF"])
+    ROUTED_LEGEND.append(("rings", "spare cell groups", SPARE_COLOUR))
+factor = width / image.width
+
 height = round(image.height * width / image.width)
 image = image.resize((width, height), Image.LANCZOS)
 
@@ -85,7 +134,9 @@ if legend:
     palette += [230, 230, 230]
     palette_image = Image.new("P", (1, 1))
     palette_image.putpalette(palette)
-    image = add_legend(image.convert("RGB"), ROUTED_LEGEND)
+    image = image.convert("RGB")
+    draw_rings(image, rings, factor)
+    image = add_legend(image, ROUTED_LEGEND)
     image = image.quantize(palette=palette_image, dither=Image.Dither.NONE)
 else:
     image = image.quantize(colors=32)
