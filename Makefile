@@ -351,6 +351,8 @@ signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
 	$(MAKE) --no-print-directory compact-signoff || { echo "make signoff: the compact derivative's sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory spare-signoff || { echo "make signoff: the spare base's sign-off failed"; status=1; }; \
+	$(MAKE) --no-print-directory rev2-signoff || { echo "make signoff: revision 2's sign-off failed"; status=1; }; \
 	exit $$status
 
 # Front end's adaptation latency test
@@ -555,10 +557,11 @@ equiv-final: $(BUILD)/final/6_final_functional.v
 # The sign-off command and the project's own checks; each runs even when an
 # earlier one failed, and the target fails if any did.
 LEVEL_CONFIG ?= signoff/clarence_rdc_compact.toml
+LEVEL_SIGNOFF_FLAGS ?=
 LEVEL_CHECKS ?= reset-x scan-shift utilization hold-share port-skew equiv-final view-check
 compact-checks: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
-	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(LEVEL_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(LEVEL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "make $(LEVEL_CONFIG): $$check failed"; status=1; }; \
 	done; \
@@ -573,8 +576,10 @@ endif
 # spare-check-spares and the like, and spare-signoff for its sign-off and own
 # checks.
 SPARE_BUILD := build/spare
+# Sign-off options of the spare base and revision 2 alone, such as --record
+NEW_LEVEL_FLAGS ?=
 SPARE_MAKE   = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FLOW_CONFIG=flow/spare.mk COMPACT=1 SPARE=1 \
-               LEVEL_CONFIG=signoff/clarence_rdc_compact_spare.toml \
+               LEVEL_CONFIG=signoff/clarence_rdc_compact_spare.toml LEVEL_SIGNOFF_FLAGS="$(NEW_LEVEL_FLAGS)" \
                LEVEL_CHECKS="reset-x scan-shift utilization hold-share port-skew equiv-final view-check check-spares"
 
 .PHONY: spare spare-signoff check-spares
@@ -592,8 +597,8 @@ spare-%:
 # spare cells and metal. The RTL and bench of revision 2 are patched copies in
 # build/rev2/src. Its targets run in the spare base's make, whose kit copies
 # and platform they share: rev2-sources, rev2-synth, rev2 (the layout),
-# rev2-views, rev2-view-check, rev2-check, rev2-powerup-ci, rev2-cross and
-# rev2-signoff.
+# rev2-views, rev2-view-check, rev2-boundary, rev2-layers, rev2-check,
+# rev2-powerup-ci, rev2-cross, rev2-ci and rev2-signoff.
 .PHONY: rev2
 rev2:
 	+$(SPARE_MAKE) rev2-layout
@@ -611,7 +616,7 @@ REV2_WORK    := $(REV2_BUILD)/orfs
 REV2_RESULTS := $(REV2_WORK)/results/sky130hd/clarence_rdc/rev2
 REV2_LOGS    := $(REV2_WORK)/logs/sky130hd/clarence_rdc/rev2
 REV2_REPORTS := $(REV2_WORK)/reports/sky130hd/clarence_rdc/rev2
-REV2_RTL      = $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_RTL     := $(addprefix $(REV2_SRC)/,$(RTL))
 REV2_BENCH    = $(REV2_SRC)/tb/clarence_rdc_tb.sv
 REV2_PATCHES  = eco/rev2_rtl.patch eco/rev2_tb.patch
 # The runs of the revision-2 bench, as its design file lists them
@@ -633,7 +638,7 @@ rev2-sources-in-spare: $(REV2_SRC)/applied
 
 # Revision 2 resynthesized, the reference of the equivalence checks
 $(eval $(call stamp,rev2_synth,$(STAMPS)/rev2_sources.sha $(SDC_FILES) tools/synth.tcl tools/flow.mk $(FLOW_EXTRA_INPUTS),$(NUM_TAPS)))
-$(REV2_SYNTH)/clarence_rdc.v: RTL = $(REV2_RTL)
+$(REV2_SYNTH)/clarence_rdc.v: RTL := $(REV2_RTL)
 $(REV2_SYNTH)/clarence_rdc.v: $(STAMPS)/rev2_synth.sha $(REV2_SRC)/applied $(SRAM_LIB) $(KIT_UPDATE)
 	$(call run_synthesis,$(REV2_SYNTH))
 rev2-synth-in-spare: $(REV2_SYNTH)/clarence_rdc.v
@@ -665,6 +670,10 @@ rev2-layout: $(REV2_RESULTS)/6_final.gds $(REV2_BUILD)/final/6_final_functional.
 # Hand-off views of revision 2
 $(eval $(call view_rules,$(REV2_VIEWS),$(REV2_RESULTS)/6_final.odb,$(REV2_RESULTS)/6_final.def,$(REV2_RESULTS)/6_final.gds,$(KIT_RULES),$(REV2_RESULTS)/6_final.gds $(KIT_UPDATE)))
 rev2-views-in-spare: $(addprefix $(REV2_VIEWS)/,$(VIEW_FILES))
+.PHONY: rev2-boundary-in-spare
+rev2-boundary-in-spare: rev2-views-in-spare
+	$(call boundary_timing,$(REV2_VIEWS),$(REV2_RESULTS)/6_final.odb,$(REV2_BUILD)/boundary)
+
 rev2-view-check-in-spare: rev2-views-in-spare
 	$(call view_check,$(REV2_VIEWS),$(REV2_RESULTS)/6_final.odb,$(REV2_BUILD)/view_check)
 
@@ -694,8 +703,8 @@ rev2-layers-in-spare: $(REV2_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds | tee $(REV2_BUILD)/gds_layers.txt
 
 .PHONY: rev2-equiv-final-in-spare
-rev2-equiv-final-in-spare: RTL = $(REV2_RTL)
-rev2-equiv-final-in-spare: SYNTH_DIR = $(REV2_SYNTH)
+rev2-equiv-final-in-spare: RTL := $(REV2_RTL)
+rev2-equiv-final-in-spare: SYNTH_DIR := $(REV2_SYNTH)
 rev2-equiv-final-in-spare: $(REV2_BUILD)/final/6_final_functional.v $(REV2_SYNTH)/clarence_rdc.v
 	$(call run_equivalence,$(REV2_BUILD)/equiv_final,$<)
 
@@ -718,7 +727,7 @@ rev2-ci-in-spare: $(REV2_SRC)/applied
 
 rev2-signoff-in-spare: rev2-layout $(REV2_SYNTH)/clarence_rdc.v
 	status=0; \
-	signoff run signoff/clarence_rdc_compact_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(REV2_BUILD)/signoff || status=1; \
+	signoff run signoff/clarence_rdc_compact_rev2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $(LEVEL_SIGNOFF_FLAGS) --out $(REV2_BUILD)/signoff || status=1; \
 	for check in rev2-check-in-spare rev2-view-check-in-spare rev2-powerup-ci-in-spare; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make rev2-signoff: $$check failed"; status=1; }; \
 	done; \

@@ -36,11 +36,9 @@ def instances(layout, top):
     return sorted(placed)
 
 
-def wiring(layout, top, index):
-    # Shapes of the top cell and of its via cells, without the kit's cells
-    shapes = top.begin_shapes_rec(index)
-    shapes.unselect_cells([cell.cell_index() for cell in layout.each_cell() if is_library(cell.name)])
-    return db.Region(shapes)
+def merged(layout, top, index):
+    # The mask of a layer: every shape of the layout, cells included
+    return db.Region(top.begin_shapes_rec(index)).merged()
 
 
 if len(sys.argv) != 3:
@@ -58,14 +56,14 @@ same_cells = base_instances == changed_instances
 print(f"kit cells placed: {len(base_instances)} in the base, {len(changed_instances)} in the change, "
       f"{'the same' if same_cells else 'DIFFERENT'}")
 
-# Wires and vias by layer; the kit's cells are compared above by name and
-# placement, and their contents are the kit's in both files.
+# Each layer's merged shapes, so that a via pad drawn inside a cell's pin
+# counts as no change
 layers = {}
 for layout, top, side in ((base, base_top, 0), (changed, changed_top, 1)):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         key = (info.layer, info.datatype)
-        region = wiring(layout, top, index)
+        region = merged(layout, top, index)
         layers.setdefault(key, [db.Region(), db.Region()])[side] = region
 
 differing = []
