@@ -171,17 +171,27 @@ set change {
     data5_new           o21ai {A1 local_read_n A2 address_low_0_n B1 data5_n}
 }
 
-set touched [dict create]
-proc touch {net} { dict set ::touched [$net getName] $net }
+# Each cell takes the free spare of its kind nearest the middle of what it
+# connects to. A first pass looks at its inputs alone, and two more passes
+# add its loads as placed by the pass before.
+proc give_back {kind inst} { dict lappend ::free $kind $inst }
 
-set used {}
-foreach {name kind pins} $change {
+proc anchor {name pins} {
     set points {}
     dict for {pin label} $pins {
-        lappend points [net_place [dict get $source_nets $label]]
+        if {[dict exists $::chosen $label]} {
+            lappend points [centre [dict get $::chosen $label]]
+        } else {
+            lappend points [net_place [dict get $::source_nets $label]]
+        }
+    }
+    foreach {other kind other_pins} $::change {
+        if {[dict exists $::chosen $other] && $name in [dict values $other_pins]} {
+            lappend points [centre [dict get $::chosen $other]]
+        }
     }
     if {[string match data*_new $name]} {
-        lappend points [centre [dict get $result_regs [string index $name 4]]]
+        lappend points [centre [dict get $::result_regs [string index $name 4]]]
     }
     set x 0.0
     set y 0.0
@@ -189,7 +199,27 @@ foreach {name kind pins} $change {
         set x [expr {$x + [lindex $point 0] / double([llength $points])}]
         set y [expr {$y + [lindex $point 1] / double([llength $points])}]
     }
-    set inst [take_spare $kind $x $y]
+    return [list $x $y]
+}
+
+set chosen [dict create]
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach {name kind pins} $change {
+        if {[dict exists $chosen $name]} {
+            give_back $kind [dict get $chosen $name]
+            dict unset chosen $name
+        }
+        lassign [anchor $name $pins] x y
+        dict set chosen $name [take_spare $kind $x $y]
+    }
+}
+
+set touched [dict create]
+proc touch {net} { dict set ::touched [$net getName] $net }
+
+set used {}
+foreach {name kind pins} $change {
+    set inst [dict get $chosen $name]
     lappend used [$inst getName]
     regexp {^(spare_g[0-9]+)_} [$inst getName] - group
     set tie [$block findNet ${group}_lo]
@@ -222,6 +252,52 @@ foreach bit {3 4 5} {
     $iterm disconnect
     $iterm connect [dict get $source_nets data${bit}_new]
 }
+
+# A nor4 or nand4 output that runs more than 70 um from its cell to its
+# farthest load, or any other more than 200 um, is driven on by the nearest
+# free buf_4. The nor4_2 outputs missed the slew limit at ss on spans of one
+# group pitch.
+set unit [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set buffered 0
+foreach {name kind pins} $change {
+    set net [dict get $source_nets $name]
+    set driver ""
+    set span 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    lassign [centre [$driver getInst]] dx dy
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [centre [$iterm getInst]] lx ly
+        set span [expr {max($span, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    set reach [expr {($kind in {nor4 nand4} ? 70.0 : 200.0) * $unit}]
+    if {$span <= $reach} continue
+
+    set buffer [take_spare buf $dx $dy]
+    lappend used [$buffer getName]
+    regexp {^(spare_g[0-9]+)_} [$buffer getName] - group
+    set tie [$block findNet ${group}_lo]
+    $buffer setDoNotTouch 0
+    $tie setDoNotTouch 0
+    touch $tie
+    set short [odb::dbNet_create $block rev2_${name}_drive]
+    $short setSigType SIGNAL
+    [$driver getInst] setDoNotTouch 0
+    $driver disconnect
+    $driver connect $short
+    [$driver getInst] setDoNotTouch 1
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm X] connect $net
+    touch $short
+    $buffer setDoNotTouch 1
+    $tie setDoNotTouch 1
+    incr buffered
+    puts [format "rev2: %-20s buffered by %s, %.0f um to its farthest load" $name [$buffer getName] [expr {$span / double($unit)}]]
+}
+puts "FIGURE rev2_buffers $buffered"
 
 # ------------------------------------------------------------------------------
 # Routing
