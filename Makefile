@@ -582,7 +582,12 @@ SPARE_MAKE   = $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FLOW_CONFIG=flo
                LEVEL_CONFIG=signoff/clarence_rdc_compact_spare.toml LEVEL_SIGNOFF_FLAGS="$(NEW_LEVEL_FLAGS)" \
                LEVEL_CHECKS="reset-x scan-shift utilization hold-share port-skew equiv-final view-check check-spares"
 
-.PHONY: spare spare-signoff check-spares
+.PHONY: spare spare-signoff check-spares group-table
+
+# The integration notes' table of the spare groups, from the final DEF
+group-table: $(RESULTS)/6_final.def
+	python3 scripts/spare_groups.py $< doc/spare_groups.csv
+
 spare:
 	+$(SPARE_MAKE) gds
 spare-signoff:
