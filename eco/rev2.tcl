@@ -142,7 +142,7 @@ proc take_spare {kind x y} {
 # local read loads read_data. With q for a READ of 0x0X in DECODE:
 #   D3 = D3 | q & addr[3:0] == 4 & overflow_count != 0
 #   D4 = D4 & ~(q & addr[3:0] == 0)
-#   D5 = D5 |  (q & addr[3:0] == 0)
+#   D5 = D5 |  (q & addr[3:0] == 0), a mux that selects the term itself
 # Each entry: name, spare kind, pins and the nets on them. A pin that is not
 # listed stays on the tie net.
 set change {
@@ -167,8 +167,7 @@ set change {
     id_read             nor2  {A local_read_n B address_low_0_n}
     data4_n             inv   {A d4}
     data4_new           nor2  {A data4_n B id_read}
-    data5_n             inv   {A d5}
-    data5_new           o21ai {A1 local_read_n A2 address_low_0_n B1 data5_n}
+    data5_new           mux2  {A0 d5 A1 id_read S id_read}
 }
 
 # Each cell takes the free spare of its kind nearest the middle of what it
@@ -177,6 +176,11 @@ set change {
 proc give_back {kind inst} { dict lappend ::free $kind $inst }
 
 proc anchor {name pins} {
+    # The old D nets' drivers are small cells sized for a short net, so the
+    # inverter that takes one stands beside its driver.
+    dict for {pin label} $pins {
+        if {$label in {d3 d4 d5}} { return [net_place [dict get $::source_nets $label]] }
+    }
     set points {}
     dict for {pin label} $pins {
         if {[dict exists $::chosen $label]} {
@@ -236,7 +240,9 @@ foreach {name kind pins} $change {
     }
     set net [odb::dbNet_create $block rev2_$name]
     $net setSigType SIGNAL
-    [$inst findITerm Y] connect $net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { $iterm connect $net }
+    }
     touch $net
     dict set source_nets $name $net
 
