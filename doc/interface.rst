@@ -283,7 +283,7 @@ through the handshakes of section 5.3.
 =========  ==============  ======  ======  =======================  =====================================
 Address    Name            Access  Domain  Reset                    Fields
 =========  ==============  ======  ======  =======================  =====================================
-0x00       ID              RO      sys     0xC119 at NUM_TAPS = 9   [15:8] 0xC1, [7:4] revision 1,
+0x00       ID              RO      sys     by revision (below)      [15:8] 0xC1, [7:4] revision,
                                                                     [3:0] NUM_TAPS
 0x01       CTRL            RW      held    0x0007                   [0] lms_en, [1] train_en,
                                                                     [2] slicer_en
@@ -291,7 +291,8 @@ Address    Name            Access  Domain  Reset                    Fields
 0x03       STEP            RW      held    0x0011                   [1:0] lms_mu (MU),
                                                                     [5:4] train_shift (TS)
 0x04       STATUS          RO      sys     live                     [0] ch_reset, [1] config_synced,
-                                                                    [2] ch_stalled
+                                                                    [2] ch_stalled, [3] overflow
+                                                                    (revision 2)
 0x05       OVERFLOW        RWC     sys     0x0000                   [15:0] words dropped, saturating
 0x10+i     COEF i          RW      ch      0x0100 at i = M, else 0  [11:0] coefficient c_i, signed
 0x20+j     REF j           RW      ch      8 * t_j (table below)    [9:0] reference level r_j, signed
@@ -306,12 +307,32 @@ held registers and are ignored on a WRITE. Signed ch registers read back
 sign-extended to 16 bits (a reference level of -64 reads 0xFFC0), and a WRITE
 uses only the field's bits of the data word.
 
+The register map has two revisions, which differ in ID and STATUS only, as
+the following table shows. The builds of the released RTL are revision 1,
+and the build clarence_rdc_compact_rev2 is revision 2.
+
+===================  ===========================  ==================================
+Register             Revision 1                   Revision 2
+===================  ===========================  ==================================
+ID (0x00, RO)        0xC11D at NUM_TAPS = 13      0xC12D at NUM_TAPS = 13 (revision
+                     (revision field [7:4] = 1)   field [7:4] = 2)
+STATUS (0x04, RO)    bit 3 reads 0                bit 3 ``overflow`` reads 1 while
+                                                  OVERFLOW is not zero, and clears
+                                                  with it
+===================  ===========================  ==================================
+
 STATUS.ch_reset is 1 while the sys side sees the ch domain in reset, and
 STATUS.config_synced is 1 when the ch side holds the current held register set
 and no transfer is in flight. config_synced is always 0 while ch_reset is 1.
 STATUS.ch_stalled is 1 from a status 5 response until the handshake that timed
 out answers or a reset clears it, which is while ch commands end with status 5
 at once (section 5.3).
+
+In revision 2, STATUS.overflow is read from the same count as OVERFLOW. A
+READ of STATUS in the cycle that a drop is counted therefore returns the flag
+from before that drop. The flag stays set from the first dropped word until
+OVERFLOW is cleared, so a host that polls STATUS for an exact value must mask
+bit 3 in revision 2. Revision 1 builds read bit 3 as 0.
 
 The reset values of the reference levels are the ideal PR(1,2,2,2,1) levels
 8 * t_j of the 16 branch patterns. Pattern j is the j-th valid five-bit string

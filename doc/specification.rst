@@ -568,3 +568,334 @@ checks are those of the frozen design (four-state reset, scan shift through
 every chain, utilization and aspect, hold-cell share, port-register skew,
 equivalence of the final netlist with the RTL and the view check), with the
 utilization held to 70% or more.
+
+10 Spare cells and revision 2
+=============================
+
+New chips take the compact derivative, which therefore gets a base layout
+that can take a later functional change in metal alone. Two levels are added
+for this, both on the late kit update in the compact outline of section 9
+with its clocks, modes, port budgets, layers and limits. The first lays out
+the released RTL with groups of spare cells. The second makes revision 2 of
+the register map on that layout by changing metal and vias only.
+
+10.1 Levels
+-----------
+
+The level ``clarence_rdc_compact_spare`` is the released RTL (NUM_TAPS = 13,
+revision 1, ID 0xC11D) laid out in the compact outline with spare cells. Its
+sign-off configuration is ``signoff/clarence_rdc_compact_spare.toml``, its
+build folder ``build/spare`` and its make targets ``spare-*``. The level
+``clarence_rdc_compact_rev2`` makes revision 2 of the register map (section
+10.5) on the spare level's layout in metal and vias alone. Its configuration
+is ``signoff/clarence_rdc_compact_rev2.toml``, its build folder
+``build/rev2`` and its make targets ``rev2-*``. Both configurations include
+the locked ``signoff/clarence_rdc_compact.limits.toml``.
+
+The spare base is a level of its own and not a new layout of the compact
+derivative, because a chip that took Release 1.1 must still be able to
+rebuild the compact views under their names. The frozen design, its ECO and
+the compact derivative keep their names, configurations, build folders and
+layouts. The five builds are listed in the following table.
+
+==========================  ===========  ========  ===============================
+Level                       Kit          RTL       Base layers
+                                         revision
+==========================  ===========  ========  ===============================
+clarence_rdc                as released  1         own (frozen design)
+clarence_rdc_eco            late update  1         the frozen design's, with the
+                                                   ECO's swapped and split cells
+clarence_rdc_compact        late update  1         own (compact derivative)
+clarence_rdc_compact_spare  late update  1         own, with the spare groups
+clarence_rdc_compact_rev2   late update  2         the compact spare level's
+==========================  ===========  ========  ===============================
+
+10.2 Spare groups
+-----------------
+
+The spares are combinational cells only. A spare flip-flop would need a scan
+connection and a clock-tree sink, and a change in metal can add neither.
+
+A group holds 16 cells of the kit (sky130_fd_sc_hd) with 142.6 um2 of area,
+and one conb_1 tie cell. The mix is listed in the following table. The kind
+is the part of the instance name that names the cell.
+
+========  ======  =====  ==========  ============================================
+Cell      Kind    Count  Area (um2)  Use
+========  ======  =====  ==========  ============================================
+nand2_2   nand2   2      12.51       any small function, with the nor2, the
+                                     inverters and the a21oi and o21ai pair
+nor2_2    nor2    2      12.51       any small function
+inv_2     inv     2      7.51        polarity
+a21oi_2   a21oi   1      8.76        and-or term in one stage
+o21ai_2   o21ai   1      8.76        or-and term in one stage
+mux2_2    mux2    1      11.26       change of a select
+xor2_2    xor2    1      16.27       change of a parity or polarity
+buf_4     buf     2      15.01       long spans and fanout
+nand4_2   nand4   2      25.02       8-bit address decode and non-zero 16-bit
+                                     count, in two levels with the nor4
+nor4_2    nor4    2      25.02       8-bit address decode and non-zero 16-bit
+                                     count
+conb_1    tie     1      3.75        holds the group's inputs low
+Total             17     146.39
+========  ======  =====  ==========  ============================================
+
+A change of the register map needs the address decode, and revision 2 also
+needs the non-zero count. The cells have drive strength 2, and the buffers
+are buf_4, so that a patched net can run the 150 um between two groups,
+about 30 fF of wire and pins. At ss_100C_1v60, with a 0.22 ns input edge,
+the cells of the group other than nor4_2 rise in 0.7 ns or less into 30 fF,
+against the 1.5 ns limit of the constraints. The nor4_2 takes 1.25 ns, the
+slowest edge of the mix, so a change that runs a nor4 output farther than
+one group pitch must check its slew, and can drive it on with a buf_4. The
+x1 cells would have the same functions at half the drive (nor4_1 takes
+2.1 ns).
+
+The tie cell's LO output holds all inputs of the group's 16 cells, and its
+HI output is left open. The spare outputs are open. The tie cell has one
+free site on each side, with the group's two inverters beyond them, because
+conb_1 abutting some cells breaks the kit's npc.2 rule.
+
+The cells are named ``spare_gNNN_<kind>_<k>``, where NNN is the group number
+and k counts the cells of one kind from 0 (for example
+``spare_g007_nand4_1``). The tie cell is ``spare_gNNN_tie`` and its LO net
+``spare_gNNN_lo``.
+
+10.3 Grid and count
+-------------------
+
+Group centres are planned on a 140 um grid over the core, at the core origin
+plus 70 um plus multiples of 140 um in x and in y. The squares of the grid
+are taken in order of the row area that they hold, fullest first. A square
+gets a group while any of its row area is more than 100 um from all groups
+placed so far, and the group is placed in the free sites nearest the row
+point closest to the square's centre. Any row area still out of reach then
+gets a further group, placed nearest that area, until none is left. Each
+logic cell is then within 100 um of a group's centre, and each group has a
+neighbour within 150 um. Rows lie in the west strip, the south band, the
+rows of the ECC stages and the channels around the macros (face strips
+included), and groups stand in all of them.
+
+The core of 1268.68 um x 1653.76 um gives 10 columns and 12 rows of squares,
+of which 96 hold rows. The squares along the channels are mostly within
+reach of a neighbour, and the count comes out as given in the following
+table, from the floorplan script and the spare check on the final layout
+(R17 in ``runs/``).
+
+==========================================  ============================
+Item                                        Spare level
+==========================================  ============================
+Groups on the grid                          83
+Groups added for reach                      0
+Spare cells (16 a group)                    1,328
+Logic cells of the final layout             31,911
+Share of the logic cells                    4.16%, at least 1%
+Farthest logic cell from a group centre     99.6 um, at most 100 um
+Farthest group from its nearest neighbour   141.5 um, at most 150 um
+Area of the groups with their tie cells     12,150 um2
+==========================================  ============================
+
+The groups take about 2.5% of the 478,000 um2 that the placer has for logic
+(section 9.1), which the placement density of 0.65 leaves room for.
+
+10.4 Flow
+---------
+
+The spares are placed by a floorplan script after the tap cells and the
+fixed register stages (the face registers and the ECC stages) and before
+global placement. They are FIXED and dont-touch, and so are their tie nets.
+The other steps of the flow treat them as the following table shows.
+
+=============================  ==================================================
+Step                           Spares
+=============================  ==================================================
+Scan insertion                 flip-flops are swapped before the spares exist,
+                               and scan does not see them
+Global and detailed placement  cells are placed around them
+Scan stitching                 the chains are stitched over flip-flops only
+Clock tree                     no sink among them
+Repair (design, setup, hold)   left alone with their tie nets, because they
+                               are dont-touch
+Filling                        the gaps beside them are filled, and the tie
+                               cell's free sites take filler cells
+=============================  ==================================================
+
+The floorplan checks get a spare check. It fails unless each group has the
+count and mix of section 10.2, the distance rules of section 10.3 hold, all
+spare inputs are on their group's LO net with the outputs open, and no spare
+is sequential, in a chain or on a scan net. The utilization check counts the
+spares' area, and the hold-cell share does not count them as hold cells. The
+scan shift and four-state reset checks are unchanged.
+
+The sign-off's structure, equivalence and rtl checks are run on an early
+routed trial of the spare level, to see how they treat tied cells without
+loads. The run record gives the result.
+
+10.5 Revision 2
+---------------
+
+Revision 2 of the register map adds an overflow flag to STATUS and raises the
+revision field of ID. The two revisions are compared in the following table.
+
+===================  ===========================  ==================================
+Register             Revision 1                   Revision 2
+===================  ===========================  ==================================
+STATUS (0x04, RO)    bit 3 reads 0                bit 3 ``overflow`` reads 1 while
+                                                  OVERFLOW is not zero, and clears
+                                                  with it
+ID (0x00, RO)        0xC11D at NUM_TAPS = 13      0xC12D (revision field [7:4] = 2)
+===================  ===========================  ==================================
+
+Both are read logic in the sys domain. No register, port, clock or reset is
+added. A host that polls STATUS for an exact value must mask bit 3 in
+revision 2, because the flag stays set from the first dropped word until
+OVERFLOW is cleared.
+
+The RTL and bench changes are patches (``eco/rev2_rtl.patch`` and
+``eco/rev2_tb.patch``) that make applies to copies. The released RTL, bench
+and scripts do not change. The bench patch changes only expected values and
+adds directed checks, as listed in the following table.
+
+================================  ==============================================
+Bench item                        Revision 2
+================================  ==============================================
+ID compares                       one expected revision, used at all of them
+STATUS compares                   bit 3 is expected as OVERFLOW is not zero
+Directed, drop                    a dropped word sets bit 3
+Directed, clear                   a WRITE to OVERFLOW clears bit 3
+Directed, clear in a drop cycle   OVERFLOW reads 1 and bit 3 stays set
+================================  ==============================================
+
+The revision must be one value because each run reads ID in its start-up
+task, which takes NUM_TAPS from ID only when ID[15:4] is the expected value.
+A compare left at revision 1 therefore stops the run. The STATUS compares
+need bit 3 because the commands run drops words while det_ready is low,
+which leaves OVERFLOW not zero in its later compares.
+
+10.6 Gate-level change
+----------------------
+
+The read word of a command is captured in ``u_cmd_decoder.result_data``, an
+enable flip-flop per bit that is enabled when the command finishes. In
+DECODE, a READ of a local register loads read_data. The change is made at
+the D pins of result_data[3], [4] and [5] with spare cells only. Its inputs
+are the outputs of registers found by name (``u_cmd_decoder.header[15:0]``,
+``u_cmd_decoder.state[2:0]`` and ``u_regs.overflow_count[15:0]``) and the
+old D nets. The terms are defined in the following table, where q is 1 when
+state is DECODE (3'b010), the opcode header[15:12] is READ (0x2) and
+header[7:4] is 0.
+
+=============  =============================================================
+Term           Function
+=============  =============================================================
+P3             q and header[3:0] = 4 and overflow_count not 0
+Pid            q and header[3:0] = 0
+New D3         old D3 or P3
+New D4         old D4 and not Pid
+New D5         old D5 or Pid
+=============  =============================================================
+
+The change is exact in every state, including those that the equivalence
+check considers but the hardware never reaches, for the following reasons.
+The decoder selects ID and STATUS by the whole 8-bit address (header[7:0]
+equal to 0x00 or 0x04), and header[11:8] is the tag, which no decode uses.
+A READ of either address is mapped and read-only access is allowed, so its
+decode status is OK in DECODE whatever the ch domain's state, and it
+finishes there. result_data takes read_data only when a command finishes in
+DECODE, and takes the read-back data or 0 in every other state. Both terms
+are 0 outside DECODE. OVERFLOW saturates at 0xFFFF, so bit 3 stays set for
+as long as words have been lost since the last clear.
+
+The logic cells are listed in the following table, 22 in all. The nor4 for
+the state keeps its fourth input on the LO net of its group, the nand4 for
+not q takes the state term on two inputs, and the mux2 for the new D5 keeps
+A0 on the old D5 and takes Pid as both select and A1.
+
+===============================  ============================================
+Function                         Cells
+===============================  ============================================
+overflow_count not 0             four nor4 (one a nibble), one nand4
+header[7:4] = 0                  one nor4
+header[3:0] = 0                  one nor4
+header[3:0] = 4                  one inv (header[2]), one nor4
+Opcode READ                      one inv (header[13]), one nor4
+State DECODE                     one inv (state[1]), one nor4
+not q                            one nand4
+New D3                           one nand2 (header[3:0] = 4 and count not
+                                 0), one inv (old D3), one o21ai
+Pid                              one inv (header[3:0] = 0), one nor2
+New D4                           one inv (old D4), one nor2
+New D5                           one mux2
+===============================  ============================================
+
+Each cell is the free spare of its kind nearest the middle of the drivers
+of its inputs and of its loads (for the last stage, the result_data
+register). A first pass places each cell by its inputs alone, and two more
+passes add its loads as the pass before placed them. A cell that takes an
+old D net stands beside that net's driver, because the drivers are small
+cells sized for a short net. The nine nor4 cells need at least five groups
+at two a group, so the change draws on the groups around the command
+decoder, the register file and the result_data registers. A nor4 or nand4
+output that runs more than 70 um to its farthest load, or any other output
+more than 200 um, is driven on by the nearest free buf_4, which in revision
+2 is always one of the driver's own group. The change then takes 29 spares,
+22 logic cells and 7 buf_4, and reroutes 68 nets.
+
+The first two layouts of revision 2 missed the slew and load limits at ss.
+Without buffers, two nor4 outputs that ran one and two group pitches reached
+2.41 ns on 64 fF and 1.63 ns on 42 fF (limit 1.49 ns). With buffers but an
+inverter of the old D5 placed between its driver and its load, that
+driver, an o2bb2ai_1 sized for a short net, drove 47.9 fF against its 26.6 fF
+limit. The anchor of cells on the old D nets and the mux2 for the new D5,
+which needs no inverter on the old net, are the cures.
+
+The ECO stage reads the spare level's saved final routed database and finds
+these instances and nets by query. It moves the spare cells' inputs from the
+tie nets to the functional nets and the three D pins to the new nets. The
+changed nets are routed on met1 to met4 by incremental global routing and
+detailed routing, and antennas are repaired by layer changes only, because
+a diode is a base-layer cell. No cell is added, removed, moved or resized.
+The ports, pins, outline and clock tree stay those of the base, and so does
+the supply grid on every layer. The sign-off's frozen check compares the
+met5 and via4 shapes, and a project check compares every shape of the
+supply nets (met1 rails to met5 straps) with the base's DEF. A setup or
+hold miss on the new paths can be mended only with spare cells.
+
+The frozen check of the sign-off starts from the spare level's final DEF,
+with keep = ports, clock_tree, base_layers, pins, pin_order and outline, and
+layers = met5 and via4. The equivalence check is made against the
+resynthesized revision-2 RTL and the rtl check against the revision-2 RTL.
+Mutants and coverage run on the revision-2 RTL with its bench.
+
+10.7 Changes that metal cannot make
+-----------------------------------
+
+A change cannot be made in metal if it needs a new register, a new port,
+clock or reset, or more spare cells than lie within reach of the logic it
+changes. Such a change needs new base layers. Revision 2 needs none of
+these, because both fields are read logic of existing registers.
+
+10.8 Targets
+------------
+
+The spare level has the targets of the compact derivative (section 9.5) and
+those of its spares. Revision 2 keeps the base layout and has the targets of
+a change on it. Both are listed in the following table.
+
+============================================  ==============================  ======
+Figure                                        Target                          Level
+============================================  ==============================  ======
+Targets of the compact derivative             as in section 9.5               spare
+Spare cells                                   at least 1% of the logic cells  spare
+Logic cell to the nearest group centre        100 um at most                  spare
+Group to its nearest group                    150 um at most                  spare
+Cells added, removed, resized and moved       0 (frozen check)                rev2
+met5 and via4                                 unchanged                       rev2
+Supply grid, every layer                      unchanged (project check)       rev2
+Sign-off                                      SIGNOFF PASS                    both
+Four-state reset, scan shift                  pass                            both
+Port-register skew, view check                pass                            both
+Hold-cell share                               under 8%, no banned instance    spare
+Hold-cell share before and after the change   under 8%, no banned instance    rev2
+Power-up starts                               pass                            rev2
+============================================  ==============================  ======
