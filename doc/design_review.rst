@@ -468,3 +468,135 @@ fix, which touches nothing else, and stay open.
        since the ECC check compares with the beats that were driven.
      - Open. Separate generators would give every simulator the same
        stimulus.
+
+6 Spare cells and revision 2
+============================
+
+The plan of the spare base and revision 2 (specification section 10) was
+reviewed twice. The first review, of the plan's first draft, found four
+faults (S1 to S4). The second was made by one reviewer who had only the
+requirements and the plan, and found six more (R1 to R6). The plan was
+fixed as the following table gives, with the run or test that covers each
+finding. R17 is the spare base's sign-off and R18 revision 2's, both in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - Id
+     - Failing case
+     - Fix
+     - Cover
+   * - S1
+     - Every run reads ID in its start-up task, which fails unless
+       ID[15:4] is C11. On revision 2 (0xC12D) it logs the error and leaves
+       NUM_TAPS at 9, so the case runs stop with "case is for NUM_TAPS 13,
+       the block has 9", and five more runs compare the same value.
+     - The revision-2 bench patch sets the expected revision as one value
+       (ID_REVISION), used at every ID compare.
+     - The revision-2 bench on its RTL, 14 of 14 runs from start 1 and 72
+       of 72 from the power-up starts of continuous integration. The
+       released bench on the revision-2 RTL fails with "ID reads c12d,
+       expected C11" (``make rev2-cross``). The sign-off's gate-level runs
+       of the revision-2 netlist (R18).
+   * - S2
+     - The commands run holds det_ready low for about 122 sys_clk cycles,
+       so words drop and OVERFLOW is left not zero. Revision 2 then reads
+       0x000E, 0x000C and 0x000A where the bench expects 0x0006, 0x0004 and
+       0x0002, and the wait for config_synced times out. A host that polls
+       for exactly 0x0002 hangs after the first dropped word.
+     - The revision-2 bench expects bit 3 at every STATUS compare from what
+       it knows of OVERFLOW at the ports (zero after a reset or a clear
+       with no drop possible, set after a read of a count that is not
+       zero), and adds the overflow_status run. The interface and the
+       integration notes tell a host to mask bit 3 when it polls.
+     - The released bench on the revision-2 RTL fails with "data 000e,
+       expected 0006", and the revision-2 bench on the released RTL with
+       "STATUS reads 0002 with 31 words dropped, expected 000a". In the 72
+       power-up runs every one of 6,318 STATUS compares had OVERFLOW known.
+   * - S3
+     - The scan shift check counts every flip-flop and fails on one outside
+       the chains, and the floorplan check fails on an unreplaced one. A
+       spare flip-flop that a change used would need a clock-tree sink,
+       which the frozen check's clock_tree keep rejects.
+     - Spares are combinational only. The integration notes state that a
+       change needing state cannot be made in metal.
+     - The spare check (no spare sequential, in a chain or on a scan net),
+       the scan shift on both levels, and revision 2's frozen check with
+       clock_tree kept (R17, R18).
+   * - S4
+     - Laying out revision 1 with spares under the compact derivative's
+       level, configuration and build folder would make its views and
+       final DEF differ from R13's and R16's under the same names, so a
+       chip that took Release 1.1 could not rebuild its views.
+     - The spare base is its own level, ``clarence_rdc_compact_spare``,
+       with its own configuration, build folder and targets, and revision 2
+       starts from its DEF. The compact derivative's files are unchanged.
+     - The release run compares the compact final DEF with R13's.
+   * - R1
+     - The patched nets had no slew or load budget. A nor4_2 into 30 fF
+       rises in 1.25 ns at ss against the 1.5 ns limit, so an output that
+       crosses two group pitches (about 56 fF) would miss it, and the
+       register outputs that the change loads gain wire too.
+     - Each cell of the change is the free spare of its kind nearest the
+       middle of its inputs' drivers and its loads, a cell on an old D net
+       stands beside that net's driver, and every nor4 or nand4 output over
+       70 um (any other over 200 um) is driven on by a buf_4 of its group.
+       The new D5 is a mux2, so the old D5 gets no inverter.
+     - The first layout of revision 2, with neither rule, failed the
+       sign-off's electrical check at ss (spare_g012_nor4_0/Y 2.41 ns on
+       64.3 fF), and the second an old D5 driver (47.9 fF against 26.6 fF).
+       With both rules, electrical and slack pass at every corner (R18).
+   * - R2
+     - The exactness of the change rested on facts of the RTL that the plan
+       did not state. A decode by word address, or a tag that turned a READ
+       into an error, would have made the change differ from the
+       revision-2 RTL at result_data[3] to [5].
+     - Specification section 10.6 states the decode (the whole 8-bit
+       address), the tag's part (none), the decode status of a READ of 0x00
+       and 0x04 (OK in every state) and when result_data takes read_data
+       (only in DECODE).
+     - The revision-2 final netlist is proved equal to the revision-2 RTL
+       (``make rev2-equiv-final``), and the same proof against the released
+       RTL fails at result_data[3], [4] and [5] (R18). The sign-off's equiv
+       and rtl checks of revision 2.
+   * - R3
+     - The frozen check keeps met5 and via4 only. A moved met4 strap, rail
+       or via stack below met5 would pass it, and the drop (0.044% against
+       3%) and LVS would not show it either.
+     - A project check compares every shape of the supply nets in the
+       base's DEF and in revision 2's (``scripts/special_nets.py``, in
+       ``make rev2-check``).
+     - It passes on revision 2 (VDD and VSS unchanged on met1 to met5) and
+       fails on a copy with one met4 via stack deleted (R18).
+   * - R4
+     - A clear that meets a drop only by chance passes whether the
+       increment or the clear wins. The bench never sets the upper bits of
+       OVERFLOW alone, and the plan did not say whether OVERFLOW saturates.
+     - The overflow_status run places a drop at a known sys_clk edge by
+       reading OVERFLOW at successive phases, then clears exactly in that
+       cycle and one cycle later, and fails after four tries without a
+       coincidence. The specification states that OVERFLOW saturates at
+       0xFFFF.
+     - A copy of the RTL whose clear drops the word fails the run ("a clear
+       in the cycle of a drop left OVERFLOW at 0, expected 1"). The upper
+       nibbles of the count are not set by any run. They are covered by the
+       equivalence proofs only, and this stays open.
+   * - R5
+     - The logic alone fills 65.5% of the free core at a placement density
+       of 0.65, and the spares' 12,150 um2 raise it to about 68%, in the
+       areas where the derivative's global routing was at its reserve.
+     - The density stays 0.65. The spare base's utilization and routing
+       figures are recorded against R13.
+     - R17: 71.4% utilization at placement, three gcell edges one track
+       over the reserve after global routing (one in R13), no violation
+       after detailed routing. The edges over the reserve stay open, as for
+       the compact derivative.
+   * - R6
+     - Each tie net holds 39 inputs and is dont-touch, so repair leaves it
+       alone, and its slew, load and fanout were not checked by the early
+       trial.
+     - None needed if the sign-off's electrical check passes.
+     - The spare base's electrical check, 19 of 19 items, every tie net
+       included (R17).
