@@ -528,3 +528,105 @@ corner in R13, with the worst port difference 0.066 ns at ss_100C_1v60,
 0.047 ns at tt_025C_1v80 and 0.030 ns at ff_n40C_1v95 (cmd_data[3] at each),
 against 0.152 ns for the frozen design at ss in R11, whose worst port was a
 long north input. The caveats of section 10 hold for the derivative too.
+
+12 Spare base and revision 2
+============================
+
+Two more builds are laid out in the compact outline of section 11 on the late
+kit update. ``clarence_rdc_compact_spare`` is the released RTL (register map
+revision 1) with 83 groups of spare cells. ``clarence_rdc_compact_rev2`` is
+register map revision 2, made on the spare base's layout in metal and vias
+alone. Both keep the compact derivative's outline, pins, met5 grid, clocks
+and budgets, so sections 11.1 and 11.2 hold for them. Their sign-off runs are
+R17 and R18.
+
+12.1 Builds
+-----------
+
+The builds are listed with the chips that take them in the following table.
+
+=================================  ============  ========  ==================================
+Build                              Kit           Register  Chip
+                                                 map
+=================================  ============  ========  ==================================
+clarence_rdc (frozen design)       as released   rev. 1    on the kit as released
+clarence_rdc_eco                   late update   rev. 1    Release 1.0's outline, late update
+clarence_rdc_compact               late update   rev. 1    new, late update, no later change
+                                                           foreseen
+clarence_rdc_compact_spare         late update   rev. 1    new, late update, base layers that
+                                                           take a later change in metal
+clarence_rdc_compact_rev2          late update   rev. 2    on the spare base's base layers,
+                                                           with the overflow flag
+=================================  ============  ========  ==================================
+
+A chip that has taken the spare base's base layers can move to revision 2,
+or to a later metal revision, by its metal masks alone. The compact derivative
+has no spares, and any change to it needs new base layers.
+
+12.2 Spare cells
+----------------
+
+Each group holds two nand2_2, two nor2_2, two inv_2, an a21oi_2, an o21ai_2,
+a mux2_2, an xor2_2, two buf_4, two nand4_2 and two nor4_2, with a conb_1
+whose LO output holds every input of the group. The outputs are open. The
+instances are named ``spare_gNNN_<kind>_<k>`` and the tie cells
+``spare_gNNN_tie``. The 83 groups stand on a 140 um grid over the rows of the
+core, with every logic cell within 100 um of a group's centre (99.6 um at
+most in R17) and every group within 150 um of its nearest neighbour (141.5
+um at most). The 1,328 spares are 4.16% of the 31,911 logic cells. The centre
+and cells of each group are listed in ``doc/spare_groups.csv``, which
+``make spare-group-table`` writes from the final DEF. The spares are fixed
+and dont-touch, and the picture in the README rings the groups.
+
+12.3 Metal-only revisions
+-------------------------
+
+A revision is made by a scripted stage on a copy of the spare base's final
+routed database (``eco/rev2.tcl`` for revision 2). It finds the registers
+and nets by name, moves spare inputs from their tie net to logic nets, drives
+the changed register inputs from the spares, and routes the changed nets on
+met1 to met4. Antenna violations are cured with metal bridges, because a diode
+is a base-layer cell. No cell is added, removed, moved or resized, and the
+supply grid keeps every shape. The sign-off's frozen check and a project check
+of the supply nets show this (R18).
+
+Against the spare base, revision 2 changes the GDS layers in the following
+table and no other. The layers were compared as merged shapes of the whole
+layout, cells included (``make rev2-layers``).
+
+=========  =============  ====================================================
+Layer      GDS number     Change
+=========  =============  ====================================================
+mcon       67/44          contacts to the pins of the used spares
+met1       68/20          wires
+via        68/44          vias
+met2       69/20          wires
+via2       69/44          vias
+met3       70/20          wires
+via3       70/44          vias
+met4       71/20          wires (the supply straps unchanged)
+=========  =============  ====================================================
+
+li1 (67/20) is unchanged, since the new contacts land inside the cells' li1
+pins. via4, met5 and every layer below li1 are unchanged. A chip therefore
+needs new masks for mcon and met1 to met4 with their vias.
+
+12.4 Register map revision 2
+----------------------------
+
+Revision 2 differs from revision 1 in ID and STATUS only, as the interface
+(section 6.1) gives. ID reads 0xC12D in place of 0xC11D. STATUS bit 3
+(overflow) reads 1 while OVERFLOW is not zero and clears with it, and
+OVERFLOW saturates at 0xFFFF. A host that polls STATUS for an exact value,
+such as 0x0002 for the ch side running with its held set, must mask bit 3 in
+revision 2, because the flag stays set from the first dropped word until
+OVERFLOW is cleared. Software can tell the revisions apart by ID[7:4].
+
+12.5 Changes that cannot be made in metal
+-----------------------------------------
+
+A change that needs a new register or any other state cannot be made in
+metal. The spares are combinational, because a flip-flop would need a scan
+connection and a clock-tree sink. A new port, clock or reset, and a change
+that needs more spares than lie within reach of the logic that it changes,
+need new base layers as well.
