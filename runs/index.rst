@@ -168,3 +168,12 @@ measured in that run.
      - 0 / 0 / 1
      - 0
      - 331,698 / 331,490 / 341,215
+   * - `R17 <r17-spare-signoff.rst>`_ (spare base)
+     - 13
+     - sign-off pass (record run)
+     - +0.892
+     - 0
+     - +0.097
+     - 3
+     - 0
+     - 349,916

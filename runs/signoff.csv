@@ -29,6 +29,21 @@ clarence_rdc_compact,setup_slack_ns,0.972939
 clarence_rdc_compact,synth_cells,28257
 clarence_rdc_compact,timed_endpoints,19414
 clarence_rdc_compact,wire_length_um,1.85498e+06
+clarence_rdc_compact_spare,bench_channel_mbps,150.004
+clarence_rdc_compact_spare,bench_cycles,24830
+clarence_rdc_compact_spare,cell_area_um2,349916
+clarence_rdc_compact_spare,core_area_um2,2.09809e+06
+clarence_rdc_compact_spare,die_area_um2,2.15961e+06
+clarence_rdc_compact_spare,excepted_endpoints,372
+clarence_rdc_compact_spare,exceptions,8
+clarence_rdc_compact_spare,hold_slack_ns,0.096911
+clarence_rdc_compact_spare,max_delays_ns,13.333
+clarence_rdc_compact_spare,period_ns,13.333
+clarence_rdc_compact_spare,power_mw,92.9128
+clarence_rdc_compact_spare,setup_slack_ns,0.892468
+clarence_rdc_compact_spare,synth_cells,28257
+clarence_rdc_compact_spare,timed_endpoints,19414
+clarence_rdc_compact_spare,wire_length_um,1.81617e+06
 clarence_rdc_eco,bench_channel_mbps,150.004
 clarence_rdc_eco,bench_cycles,24830
 clarence_rdc_eco,cell_area_um2,331490
