@@ -177,3 +177,12 @@ measured in that run.
      - 3
      - 0
      - 349,916
+   * - `R18 <r18-rev2-signoff.rst>`_ (revision 2)
+     - 13
+     - sign-off pass (record run)
+     - +0.892
+     - 0
+     - +0.101
+     - 3 (the base's)
+     - 0
+     - 349,916

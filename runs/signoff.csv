@@ -29,6 +29,21 @@ clarence_rdc_compact,setup_slack_ns,0.972939
 clarence_rdc_compact,synth_cells,28257
 clarence_rdc_compact,timed_endpoints,19414
 clarence_rdc_compact,wire_length_um,1.85498e+06
+clarence_rdc_compact_rev2,bench_channel_mbps,150.004
+clarence_rdc_compact_rev2,bench_cycles,24830
+clarence_rdc_compact_rev2,cell_area_um2,349916
+clarence_rdc_compact_rev2,core_area_um2,2.09809e+06
+clarence_rdc_compact_rev2,die_area_um2,2.15961e+06
+clarence_rdc_compact_rev2,excepted_endpoints,372
+clarence_rdc_compact_rev2,exceptions,8
+clarence_rdc_compact_rev2,hold_slack_ns,0.100643
+clarence_rdc_compact_rev2,max_delays_ns,13.333
+clarence_rdc_compact_rev2,period_ns,13.333
+clarence_rdc_compact_rev2,power_mw,92.9179
+clarence_rdc_compact_rev2,setup_slack_ns,0.892468
+clarence_rdc_compact_rev2,synth_cells,28866
+clarence_rdc_compact_rev2,timed_endpoints,19414
+clarence_rdc_compact_rev2,wire_length_um,1.82109e+06
 clarence_rdc_compact_spare,bench_channel_mbps,150.004
 clarence_rdc_compact_spare,bench_cycles,24830
 clarence_rdc_compact_spare,cell_area_um2,349916

@@ -13,7 +13,10 @@ passes north to south through two sys_clk stages. The block is one flat level,
 It has three builds, which together form Release 1.1: the frozen design on
 the kit as released, its ECO on the late kit update, and the compact
 derivative, laid out natively on the late kit update in an outline 37%
-smaller.
+smaller. Two more levels follow for Release 1.2 in the compact outline: a
+spare base, the released RTL with spare cells, and revision 2 of the register
+map made on that base in metal alone. Both are signed off (R17, R18), and
+Release 1.2 is not made yet.
 
 **Release 1.1.** The release run R16 was made from a clean clone of commit
 30d61c3 with an empty build folder. All three builds ended SIGNOFF PASS with
@@ -42,6 +45,12 @@ the core, the datapath takes the 167 um strip west of them and the rest of the
 logic the band below, and the ECC bus runs down the channel between the
 columns from its first stage under the top banks to its second in the bottom
 rows.
+
+![Spare base](runs/r17-spare-layout.png)
+
+The third picture shows the routed spare base of R17, whose layout revision 2
+keeps in every cell: the white rings mark the 83 spare groups, on a 140 um
+grid over the rows of the core, including those of the macro channels.
 
 ## Release 1.1
 
@@ -117,7 +126,61 @@ builds of Release 1.0's outline. The clean rebuild R14
 (`runs/r14-clean-rebuild.rst`) showed before the bench fix that all three
 builds are rebuilt exactly from a clean checkout.
 
+## Spare base and revision 2
+
+Specification section 10 plans two levels on the late kit update in the
+compact outline, with the compact derivative's clocks, modes, port budgets,
+layers and locked limits. The released builds keep their names,
+configurations, build folders and layouts.
+
+- `clarence_rdc_compact_spare` (`signoff/clarence_rdc_compact_spare.toml`,
+  `flow/spare.mk`, `build/spare`, targets `spare-*`) is the released RTL
+  with 83 groups of 16 combinational spares and a tie cell, placed and fixed
+  after the tap cells (`flow/spares.tcl`). The spares are 4.16% of the logic
+  cells, every logic cell lies within 99.6 um of a group and every group
+  within 141.5 um of the next (`scripts/check_spares.tcl`, in the floorplan
+  checks and in CI). Its whole sign-off with `--record` (R17) ended
+  `SIGNOFF PASS clarence_rdc_compact_spare: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`, with the die-area goal met and
+  its own checks passing.
+- `clarence_rdc_compact_rev2` (`signoff/clarence_rdc_compact_rev2.toml`,
+  `build/rev2`, targets `rev2-*`) makes register map revision 2 (STATUS bit 3
+  for a non-zero OVERFLOW, ID 0xC12D) on the spare base's final database by
+  the scripted stage `eco/rev2.tcl`: 29 spares, 68 nets rerouted on met1 to
+  met4, no cell added, removed, moved or resized, and the supply grid
+  unchanged on every layer. Its RTL and bench are the patches
+  `eco/rev2_rtl.patch` and `eco/rev2_tb.patch`, applied to copies by make.
+  Its whole sign-off with `--record` (R18) ended `SIGNOFF PASS clarence_rdc_compact_rev2: 30 passed; not applicable:
+  rebuilt, levels, faults, record`, with the frozen check's figures 0 cells
+  added, removed, resized or moved and 69 nets rerouted, and its own checks
+  passing.
+
+The plan was reviewed twice, and its findings S1 to S4 and R1 to R6 stand in
+design review section 6 with their covers. The integration notes (section
+12) give the spare groups, how a metal-only revision is made and which GDS
+layers it changes (mcon and met1 to met4 with their vias), revision 2's
+register map with the rule that a host polling STATUS must mask bit 3, and
+which build a chip takes.
+
+Release 1.2, with the five builds, is made by a release run from a clean
+clone, which compares each build's figures with `runs/signoff.csv`. The
+sign-off refuses `--record` together with `--release`, so the two new
+levels' rows were written first by R17 and R18, and the release run itself
+is the next step.
+
 ## Open items
+
+- Release 1.2 is not made: its release run (all five sign-offs with
+  `--release` from a clean clone, then the views, view checks and boundary
+  tables of every build) takes about three and a half hours and was not
+  started in this work. Until it runs, the final DEFs of the released builds
+  are shown equal to R11's and R13's only by R16.
+- The overflow_status run never sets the upper bits of OVERFLOW alone, so
+  the nor4 cells on bits 4 to 15 of the change are covered by the equivalence
+  proofs and not by simulation (design review section 6, R4).
+- The spare base's global routing leaves three gcell edges one or two tracks
+  over the reserve, in the south band under the ECC channel; detailed routing
+  ends without a violation (R17). The compact derivative has one such edge.
 
 - The top bench reads each case's key values with `atoi()`, which the
   project's simulator reads without a sign, so in that simulator every run
@@ -205,11 +268,16 @@ detector and equalizer unit benches (`make unit`), which hold the directed
 cases of the design reviews, the check of the generated cases against the
 reference model (`make model-check`), the compact derivative through
 placement with its floorplan checks (macro field, channels, pins, supplies,
-scan), and the top bench on the RTL from the random power-up starts that
-failed before the bench waited for the power-on reset (`make powerup-ci`). CI leaves out routing, the whole sign-off, the views and the
-project's layout checks of all three builds, which `make signoff` runs. A
-rehearsal of CI from a clean clone of commit 2b13503, with an empty home
-folder, ended with exit status 0 in 16 min 39 s.
+scan), the spare base through placement with its floorplan and spare
+checks, the top bench on the RTL from the random power-up starts that failed
+before the bench waited for the power-on reset (`make powerup-ci`), and
+revision 2's patches applied to copies with the runs of its bench that read
+ID and STATUS and each bench on the other revision's RTL (`make rev2-ci`).
+CI leaves out routing, the whole sign-off, the views and the project's
+layout checks of all five levels, which `make signoff` runs. A rehearsal of
+CI from a clean clone of commit 5008058, with an empty home folder and the
+whole sign-off of revision 2 running beside it, ended with exit status 0 in
+21 min 33 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
@@ -230,6 +298,17 @@ every run of the top bench on the RTL from random power-up starts 1 to 50,
 `make powerup-netlist NETLIST=... POWERUP_NAME=...` does so on a netlist,
 and `make powerup-faults` checks that the bench catches two det port faults
 put into copies of the RTL (`tests/cases/faults`).
+
+`make signoff` then signs off the spare base (`make spare-signoff`, which
+adds the spare check) and revision 2 (`make rev2-signoff`, which adds its
+hold-cell share before and after the change, the equivalence of its final
+netlist with the revision-2 RTL, four-state reset, scan shift, port-register
+skew, the spare check with the spares it took, the supply-grid comparison
+with the base, its view check and its power-up starts). `NEW_LEVEL_FLAGS`
+passes options such as `--record` to those two alone. `make rev2-cross`
+runs each bench on the other revision, `make rev2-layers` lists the GDS
+layers that revision 2 changes, and `make spare-group-table` writes the
+table of spare groups.
 
 The build needs these installed tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
