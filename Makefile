@@ -707,6 +707,17 @@ rev2-check-in-spare: $(REV2_BUILD)/final/6_final_functional.v $(REV2_SYNTH)/clar
 rev2-layers-in-spare: $(REV2_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(RESULTS)/6_final.gds $(REV2_RESULTS)/6_final.gds | tee $(REV2_BUILD)/gds_layers.txt
 
+# The record's picture of the change: the part of the die around the command
+# decoder that holds every changed net, with only those nets' wiring drawn
+REV2_PICTURE_AREA ?= 30 50 790 250
+.PHONY: rev2-picture-in-spare
+rev2-picture-in-spare: $(REV2_RESULTS)/6_final.gds
+	python3 scripts/changed_nets.py $(RESULTS)/6_final.def $(REV2_RESULTS)/6_final.def $(REV2_BUILD)/changed_nets.txt
+	DEF=$(REV2_RESULTS)/6_final.def NETS=$(REV2_BUILD)/changed_nets.txt VIEW=routed RESOLUTION=0.5 \
+	    AREA="$(REV2_PICTURE_AREA)" PNG=$(REV2_BUILD)/rev2_change.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(REV2_BUILD)/picture.log 2>&1 || { tail $(REV2_BUILD)/picture.log; exit 1; }
+	/usr/bin/python3 scripts/small_picture.py $(REV2_BUILD)/rev2_change.png runs/r18-rev2-change.png 1520
+
 .PHONY: rev2-equiv-final-in-spare
 rev2-equiv-final-in-spare: RTL := $(REV2_RTL)
 rev2-equiv-final-in-spare: SYNTH_DIR := $(REV2_SYNTH)

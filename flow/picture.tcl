@@ -20,13 +20,53 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
+# With NETS set to a file of net names, one a line, only those nets keep
+# their wiring, in this session only: the wires of every other signal net and
+# the supply wiring are removed, so that a small change stands out. AREA
+# ("x0 y0 x1 y1" in um) then draws that part of the die alone.
+if {[info exists ::env(NETS)]} {
+    set block [ord::get_db_block]
+    set keep [dict create]
+    set file [open $::env(NETS)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "picture.tcl: no net $name in $::env(DEF)"
+        }
+        dict set keep $name 1
+    }
+    close $file
+    if {[dict size $keep] == 0} {
+        error "picture.tcl: $::env(NETS) names no net"
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            foreach swire [$net getSWires] {
+                odb::dbSWire_destroy $swire
+            }
+        } elseif {![dict exists $keep [$net getName]]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    puts "picture.tcl: wiring of [dict size $keep] nets kept"
+}
+set area [expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}]
+
 set view       [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "floorplan"}]
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}]
 
 if {$view eq "routed"} {
-    save_image -resolution $resolution \
+    # Cell pins are left out where only some nets are drawn, since their
+    # shapes on met1 would hide the wires.
+    set pins [expr {[info exists ::env(NETS)] ? "false" : "true"}]
+    save_image -resolution $resolution {*}$area \
         -display_option {Layers/li1 false} \
         -display_option {Misc/Instances/Blockages false} \
+        -display_option [list {Misc/Instances/Pins} $pins] \
+        -display_option [list {Shape Types/Pins} $pins] \
         $::env(PNG)
 } else {
     # The wiring hides the floorplan, so only met5 stays on.

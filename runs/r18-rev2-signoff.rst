@@ -155,8 +155,8 @@ database. The sign-off took 51 minutes and ended
 
 The frozen check's figures: 0 cells added, 0 removed, 0 resized, 0 moved,
 69 nets rerouted, and 0 changes on ports, clock tree, base layers, pins, pin
-order, outline, met5 and via4. The stage counts 68 nets, and the sign-off
-one more, which was not traced. The bench ran its twelve runs, the
+order, outline, met5 and via4. The stage counts 68 nets rerouted, and the
+sign-off and the DEF comparison below 69; the difference was not traced. The bench ran its twelve runs, the
 overflow_status run among them, on the revision-2 RTL, and the gate-level
 bench the same runs on the resynthesized and the final netlists from four
 starts each. Mutants (28 of 30 killed, the same survivors 8 and 21 as every
@@ -206,9 +206,23 @@ The change adds 4.9 mm of wire. The synthesized cell count is that of the
 resynthesized revision-2 RTL, the reference of the equivalence checks, not
 of the layout, whose cells are the base's.
 
-The layout picture of R17 stands for revision 2: the change moves no cell
-and draws only on mcon and met1 to met4 along 69 nets around the command
-decoder, too small to show at the picture's scale.
+The change moves no cell, so R17's picture of the whole layout stands for
+revision 2 too. The picture below (``make rev2-picture``) shows the part of
+the die from (30, 50) to (790, 250) um that holds every changed net, with
+only the wiring of those 69 nets drawn (met1 red, met2 green, met3
+yellow-green, met4 pink) over the grey cell outlines; supply wiring and
+every other net are left out of the drawing. ``scripts/changed_nets.py``
+finds the nets by comparing the NETS sections of the two final DEFs: 29 new
+nets, and 40 that differ, which are the 35 existing signal nets that the
+change taps or re-drives and the tie nets of the five groups that gave
+spares. The groups that gave spares stand at x = 74 um (g000 and g005),
+214 um (g020) and 354 um (g023 and g012), where the wiring is densest. The
+one net that runs east of x = 400 um is net2237, an existing net that an
+inverter near the decoder drives to read-back cells up to x = 770 um; the
+change added a load to it, so it was rerouted whole.
+
+.. image:: r18-rev2-change.png
+   :width: 760
 
 Not checked: metal density and fill, as for every build. The nor4 cells on
 OVERFLOW bits 4 to 15 are proved by the equivalence checks but no bench run
