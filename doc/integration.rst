@@ -15,33 +15,38 @@ Signals are routed on met1 to met4, and the supply grid uses met4 and met5.
 The ports, packets, registers and reset behaviour are specified in the
 interface document (Clarence-RDC interface, ports and registers).
 
-Chip integration receives three builds of the block, which together form
-Release 1.1 (release run R16). The frozen design is built and signed off on
+Chip integration receives five builds of the block, which together form
+Release 1.2 (release run R19). The frozen design is built and signed off on
 the kit as released. The ECO is built on the late kit update, which bans 14
 cells and raises met1 to met3 capacitance by 12%, and is signed off with the
 same limits. Both have the outline above, and their layouts and figures are
-those of Release 1.0's release run R11, which R16 repeated with final DEFs
-equal byte for byte. The ECO moves no macro, pin or grid shape, so the
-outline, pins and supply straps of sections 2 and 3 hold for both builds.
-Their netlist, timing and parasitics differ, and every figure below names the
-run it belongs to.
+those of Release 1.0's release run R11: R19 rebuilt their final DEFs equal
+byte for byte to those built again from Release 1.0's tree. The ECO moves no
+macro, pin or grid shape, so the outline, pins and supply straps of sections
+2 and 3 hold for both builds. Their netlist, timing and parasitics differ,
+and every figure below names the run it belongs to.
 
 The third build, the compact derivative, is laid out natively on the late kit
 update in a smaller outline, 1288.92 um wide and 1675.52 um high, with the
 same function, ports, clocks and budgets. Section 11 gives its outline, pins,
 grid, clock latency, ECC slack, power and views, from its sign-off run R13,
-whose layout R16 repeated and signed off. The following table gives the build
-that a chip takes from Release 1.1.
+whose layout R19 rebuilt byte for byte and signed off. The fourth and fifth
+builds share that outline (section 12): the spare base, the released RTL with
+spare cells (R17), and revision 2 of the register map, made on the spare
+base's layout in metal alone (R18). The following table gives the build that
+a chip takes from Release 1.2.
 
 =========================================  ==================  ========================
 Chip                                       Build               Views
 =========================================  ==================  ========================
 on the kit as released                     frozen design       ``make views``
 new, on the late kit update                compact derivative  ``make compact-views``
+new, late update, later change in metal    spare base          ``make spare-views``
+on the spare base's base layers, rev. 2    revision 2          ``make rev2-views``
 Release 1.0's outline, late kit update     ECO                 ``make eco-views``
 =========================================  ==================  ========================
 
-All three builds ended SIGNOFF PASS with the release bars in R16.
+All five builds ended SIGNOFF PASS with the release bars in R19.
 
 2 Pins
 ======
@@ -371,9 +376,9 @@ The following limits apply to the views and to the figures above.
 =====================
 
 The derivative's figures in this section come from its sign-off run R13.
-Release 1.1's release run R16 rebuilt the same final layout, byte for byte,
-signed it off with the release bars and measured the same clock latencies,
-port slacks and view differences.
+Release 1.1's release run R16 and Release 1.2's release run R19 rebuilt the
+same final layout, byte for byte, signed it off with the release bars and
+measured the same clock latencies, port slacks and view differences.
 
 11.1 Outline and pins
 ---------------------
@@ -538,7 +543,8 @@ revision 1) with 83 groups of spare cells. ``clarence_rdc_compact_rev2`` is
 register map revision 2, made on the spare base's layout in metal and vias
 alone. Both keep the compact derivative's outline, pins, met5 grid, clocks
 and budgets, so sections 11.1 and 11.2 hold for them. Their sign-off runs are
-R17 and R18.
+R17 and R18, and Release 1.2's release run R19 rebuilt both layouts and
+signed them off with the release bars, with the same figures.
 
 12.1 Builds
 -----------
@@ -630,3 +636,31 @@ metal. The spares are combinational, because a flip-flop would need a scan
 connection and a clock-tree sink. A new port, clock or reset, and a change
 that needs more spares than lie within reach of the logic that it changes,
 need new base layers as well.
+
+12.6 Clock latency
+------------------
+
+The spare base has its own clock trees, built after the spares were fixed,
+so its latencies differ from the compact derivative's of section 11.3;
+revision 2 keeps the base's trees, and its latencies differ only by the
+loads that the change put on the nets. They are listed in the following
+table, measured as in section 4.2 (``make spare-boundary`` and ``make
+rev2-boundary`` in the release run R19, with the SPEF of each build's
+views).
+
+=======  ============  ======================  ======================
+Clock    Corner        Spare base (R19)        Revision 2 (R19)
+                       min / mean / max (ns)   min / mean / max (ns)
+=======  ============  ======================  ======================
+ch_clk   ss_100C_1v60  2.320 / 2.507 / 2.610   2.320 / 2.508 / 2.610
+ch_clk   tt_025C_1v80  1.282 / 1.393 / 1.441   1.282 / 1.393 / 1.441
+ch_clk   ff_n40C_1v95  0.856 / 0.931 / 0.965   0.856 / 0.931 / 0.967
+sys_clk  ss_100C_1v60  2.179 / 2.251 / 2.432   2.185 / 2.254 / 2.432
+sys_clk  tt_025C_1v80  1.214 / 1.246 / 1.309   1.217 / 1.248 / 1.309
+sys_clk  ff_n40C_1v95  0.808 / 0.835 / 0.852   0.810 / 0.835 / 0.852
+=======  ============  ======================  ======================
+
+The sys_clk tree of the spare base is 0.34 ns later at ss than the compact
+derivative's. The port slacks that the same targets print are not tabulated
+here; the sign-off's slack check and the view check passed on both builds
+(R19).

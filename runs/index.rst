@@ -186,3 +186,12 @@ measured in that run.
      - 3 (the base's)
      - 0
      - 349,916
+   * - `R19 <r19-release.rst>`_ (Release 1.2, all five)
+     - 13
+     - sign-off pass with the release bars
+     - +0.906 / +0.760 / +0.973 / +0.892 / +0.892
+     - 0
+     - +0.136 / +0.127 / +0.090 / +0.097 / +0.101
+     - 0 / 0 / 1 / 3 / 3 (the base's)
+     - 0
+     - 331,698 / 331,490 / 341,215 / 349,916 / 349,916

@@ -10,25 +10,23 @@ words on a valid/ready stream in the 50 MHz sys_clk domain, where a command
 stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
-It has three builds, which together form Release 1.1: the frozen design on
-the kit as released, its ECO on the late kit update, and the compact
-derivative, laid out natively on the late kit update in an outline 37%
-smaller. Two more levels follow for Release 1.2 in the compact outline: a
-spare base, the released RTL with spare cells, and revision 2 of the register
-map made on that base in metal alone. Both are signed off (R17, R18), and
-Release 1.2 is not made yet.
+It has five builds, which together form Release 1.2: the frozen design on
+the kit as released, its ECO on the late kit update, the compact derivative,
+laid out natively on the late kit update in an outline 37% smaller, and in
+that outline a spare base, the released RTL with spare cells, and revision 2
+of the register map, made on the spare base in metal alone.
 
-**Release 1.1.** The release run R16 was made from a clean clone of commit
-30d61c3 with an empty build folder. All three builds ended SIGNOFF PASS with
+**Release 1.2.** The release run R19 was made from a clean clone of commit
+df10e60 with an empty build folder. All five builds ended SIGNOFF PASS with
 the release bars (`--release`), and their hand-off views agree with the
 sign-off at every corner. What is signed off and what is open is listed
 below. Chip integration starts from the integration notes,
-`doc/integration.rst`, which name the build that each kit takes.
+`doc/integration.rst`, which name the build that each chip takes.
 
 ![Routed layout](runs/r11-layout.png)
 
 The picture shows the routed frozen layout of the release run R11, which R16
-repeated exactly, with the colours of its layers: met1 red, met2 green, met3
+and R19 repeated exactly, with the colours of its layers: met1 red, met2 green, met3
 yellow-green, met4 pink and the met5 supply straps blue, with cell and macro
 outlines grey. The west part holds the datapath, the six SRAMs stand in two
 columns on the east side, and the ECC bus runs north to south in the channel
@@ -40,7 +38,7 @@ are now left out of the drawing.
 ![Compact derivative](runs/r13-compact-layout.png)
 
 The second picture shows the routed compact derivative of R13, which R16
-repeated exactly, in the same colours: the six SRAMs fill the north-east of
+and R19 repeated exactly, in the same colours: the six SRAMs fill the north-east of
 the core, the datapath takes the 167 um strip west of them and the rest of the
 logic the band below, and the ECC bus runs down the channel between the
 columns from its first stage under the top banks to its second in the bottom
@@ -48,9 +46,47 @@ rows.
 
 ![Spare base](runs/r17-spare-layout.png)
 
-The third picture shows the routed spare base of R17, whose layout revision 2
-keeps in every cell: the white rings mark the 83 spare groups, on a 140 um
-grid over the rows of the core, including those of the macro channels.
+The third picture shows the routed spare base of R17, which R19 signed off
+with the same figures, and whose cells revision 2 keeps: the white rings mark
+the 83 spare groups, on a 140 um grid over the rows of the core, including
+those of the macro channels. R18's record shows the nets that revision 2
+changed.
+
+## Release 1.2
+
+Release 1.2 is the tree of commit df10e60. The release run R19
+(`runs/r19-release.rst`) cloned it into a fresh folder with an empty build
+folder and ran `make signoff SIGNOFF_FLAGS=--release`, which builds and signs
+off the five builds in turn with the project's own checks, and then the
+views, view checks and boundary measurements of each build. Every target
+ended with exit status 0. The five builds are:
+
+| Build | Kit | Register map | Verdict in R19 | Views |
+|---|---|---|---|---|
+| `clarence_rdc`, frozen design | as released | revision 1 | SIGNOFF PASS, release bars | `make views` |
+| `clarence_rdc_eco`, ECO in Release 1.0's outline | late update | revision 1 | SIGNOFF PASS, release bars | `make eco-views` |
+| `clarence_rdc_compact`, compact derivative | late update | revision 1 | SIGNOFF PASS, release bars | `make compact-views` |
+| `clarence_rdc_compact_spare`, spare base | late update | revision 1 | SIGNOFF PASS, release bars | `make spare-views` |
+| `clarence_rdc_compact_rev2`, revision 2 on the spare base | late update | revision 2 | SIGNOFF PASS, release bars | `make rev2-views` |
+
+Each build's views are GDS, abstract LEF, a Liberty timing model and a SPEF
+at each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the final netlist,
+and the SDC of modes func and shift. Views are built from the sources and
+not committed.
+
+Release 1.2 differs from Release 1.1 (commit 30d61c3, run R16) by the two
+new levels: the spare base with its flow, placement script and spare check,
+and revision 2 with its RTL and bench patches, its scripted metal-only
+stage, and the interface's register map revision 2 with the rule for
+polling STATUS. The RTL, bench and constraints of the three released builds
+are unchanged, and so are their layouts: R19 rebuilt the final DEFs of the frozen design and
+the ECO equal byte for byte to those built again from Release 1.0's tree
+(commit e20bf5b, R11), and the derivative's equal to that built again from
+R13's tree (commit 3f723db). The R11 and R13 files themselves were not kept.
+The commits after df10e60 add the picture of revision 2's change (a make
+target, a script that lists changed nets, and an option of the picture
+script) and documents, none of which changes what the sign-off or the view
+targets build.
 
 ## Release 1.1
 
@@ -86,28 +122,44 @@ documents, none of which the sign-off or the views read.
 
 ## Signed off
 
-All three builds ended SIGNOFF PASS with the release bars in R16, in modes
+All five builds ended SIGNOFF PASS with the release bars in R19, in modes
 func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
 
-- the frozen design: `SIGNOFF PASS clarence_rdc: 30 passed; not applicable:
-  frozen, rebuilt, levels, faults`, with the die-area goal met; its own
+- the frozen design: `SIGNOFF PASS clarence_rdc: 29 passed; not applicable:
+  lock, frozen, rebuilt, levels, faults`, with the die-area goal met; its own
   checks (four-state reset, scan shift, utilization, hold-cell share,
   port-register skew, view check) passed;
-- the ECO: `SIGNOFF PASS clarence_rdc_eco: 31 passed; not applicable:
+- the ECO: `SIGNOFF PASS clarence_rdc_eco: 30 passed; not applicable: lock,
   rebuilt, levels, faults`; its own checks (ECO conditions, hold-cell share,
   equivalence with the RTL, four-state reset, scan shift, view check)
   passed;
-- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 30 passed; not
-  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met
-  (2,159,611 um2, at most 2,200,000); its own checks (four-state reset, scan
-  shift, utilization, hold-cell share, port-register skew, equivalence of
-  the final netlist with the RTL, view check) passed.
+- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults`, with the die-area goal
+  met (2,159,611 um2, at most 2,200,000); its own checks (four-state reset,
+  scan shift, utilization, hold-cell share, port-register skew, equivalence
+  of the final netlist with the RTL, view check) passed;
+- the spare base: `SIGNOFF PASS clarence_rdc_compact_spare: 29 passed; not
+  applicable: lock, frozen, rebuilt, levels, faults`, with the die-area goal
+  met; its own checks (those of the derivative and the spare check) passed;
+- revision 2: `SIGNOFF PASS clarence_rdc_compact_rev2: 30 passed; not
+  applicable: lock, rebuilt, levels, faults`, with the frozen check's figures 0 cells added,
+  removed, resized or moved and 69 nets rerouted; its own checks (hold-cell
+  share before and after the change, equivalence of the final netlist with
+  the revision-2 RTL, four-state reset, scan shift, port-register skew, the
+  spare check with the spares it took, the supply grid against the base,
+  view check, and the top bench of revision 2 from the power-up starts of
+  CI) passed.
 
-No item is on a pending list. The record check compared each build's main
-figures with `runs/signoff.csv`, which did not change, since no figure
-moved. The top bench passes from 50 random power-up starts on the RTL (600
-runs) and from the starts that had failed on each netlist (R15); `make ci`
-runs it from those starts.
+The release clone stood outside the project folder, where the sign-off finds
+no locked limits to compare, so its lock check was not applicable. The
+locked files of the same commit passed `signoff run --only lock` for all
+five configurations in a second clone beside the project, and `signoff lock`
+passes in the project folder. No item is on a pending list. The record check
+compared each build's main figures with `runs/signoff.csv` and passed; the
+file was not renewed, since the two new levels' rows were written by R17 and
+R18 and no figure moved. The top bench passes from 50 random power-up starts
+on the RTL (600 runs) and from the starts that had failed on each netlist
+(R15); `make ci` runs it from those starts, on the RTL of both revisions.
 
 ## Compact derivative
 
@@ -162,26 +214,19 @@ layers it changes (mcon and met1 to met4 with their vias), revision 2's
 register map with the rule that a host polling STATUS must mask bit 3, and
 which build a chip takes.
 
-Release 1.2, with the five builds, is made by a release run from a clean
-clone, which compares each build's figures with `runs/signoff.csv`. The
-sign-off refuses `--record` together with `--release`, so the two new
-levels' rows were written first by R17 and R18, and the release run itself
-is the next step.
+The sign-off refuses `--record` together with `--release`, so the two new
+levels' rows of `runs/signoff.csv` were written by the runs R17 and R18,
+before the release run R19 compared every build's figures with them.
 
 ## Open items
 
-- Release 1.2 is not made: its release run (all five sign-offs with
-  `--release` from a clean clone, then the views, view checks and boundary
-  tables of every build) takes about three and a half hours and was not
-  started in this work. Until it runs, the final DEFs of the released builds
-  are shown equal to R11's and R13's only by R16.
 - The overflow_status run never sets the upper bits of OVERFLOW alone, so
   the nor4 cells on bits 4 to 15 of the change are covered by the equivalence
   proofs and not by simulation (design review section 6, R4).
 - The spare base's global routing leaves three gcell edges one or two tracks
   over the reserve, in the south band under the ECC channel; detailed routing
-  ends without a violation (R17). The compact derivative has one such edge.
-
+  ends without a violation (R17, R19). The compact derivative has one such
+  edge.
 - The top bench reads each case's key values with `atoi()`, which the
   project's simulator reads without a sign, so in that simulator every run
   that checks a negative final coefficient or level fails, while the sign-off's
@@ -192,10 +237,11 @@ is the next step.
   power-up runs use the sign-off's simulator.
 - The compact derivative's global routing leaves one gcell edge one track
   over the reserve; detailed routing finishes without a violation and the
-  sign-off DRC is clean (R12, R13, R16).
+  sign-off DRC is clean (R12, R13, R16, R19).
 - The compact derivative's hold slack at ff is +0.090 ns, and +0.088 ns on
-  the ECC inputs, whose short wires no longer delay them (R13, R16).
-- Mutants 8 and 21 survive (R11, R15 and R16 on the same RTL). No input
+  the ECC inputs, whose short wires no longer delay them (R13, R16, R19).
+- Mutants 8 and 21 survive (R11, R15, R16 and R19 on the same RTL, and R18
+  and R19 on the revision-2 RTL). No input
   sequence shows either at a port:
   mutant 8 loads the STEP register half a cycle early, before anything reads
   it, and mutant 21 removes a reset from a register that every reset in mode
@@ -219,33 +265,34 @@ is the next step.
 ## Targets and results
 
 The following table compares the targets with the measured results of
-Release 1.1's release run R16 (records in `runs/`). The frozen design's and
-the ECO's figures equal R11's, and the derivative's R13's, since the layouts
-are the same.
+Release 1.2's release run R19 (records in `runs/`). The frozen design's and
+the ECO's figures equal R11's, the derivative's R13's, the spare base's
+R17's and revision 2's R18's, since the layouts and reports are the same.
 
-| Item | Target | Frozen / ECO (R16) | Compact (R16) |
-|---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above |
-| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns |
-| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | 150.004 Mb/s |
-| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed |
-| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed |
-| Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell |
-| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps |
-| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass |
-| Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same |
-| Gate-level bench | every run, three random starts and all ones | pass | pass |
-| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL |
-| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized |
-| ECO changes | at most 3% beyond the banned | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO |
-| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss |
+| Item | Target | Frozen / ECO (R19) | Compact (R19) | Spare (R19) | Rev 2 (R19) |
+|---|---|---|---|---|---|
+| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns | +0.892 ns | +0.892 ns |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above | included above | included above |
+| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns | +8.604 ns | +8.584 ns |
+| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns | +0.097 ns | +0.101 ns |
+| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | 150.004 Mb/s | 150.004 Mb/s | 150.004 Mb/s |
+| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed | 28,257, 33,322 placed with 1,411 spare and tie cells | the spare base's cells; 28,866 in the resynthesized reference |
+| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed | the compact outline, 70.80% planned, 71.96% routed | the spare base's |
+| Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only | met1 to met4 only | met1 to met4 only; the change draws on mcon and met1 to met4 with their vias |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change |
+| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps | 0.278 ns, 115 ps | 0.278 ns, 115 ps |
+| Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.16% (1,328), 141.5 um, every logic cell within 99.6 um of a group | 29 of them used by the change |
+| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL | the same RTL | datapath unchanged |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass |
+| Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% (revision-2 RTL and bench) |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same | the same | 93.3%, 100% on the revision-2 RTL |
+| Gate-level bench | every run, three random starts and all ones | pass | pass | pass | pass, revision-2 bench |
+| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL | the same RTL | 72 of 72 from the six CI starts (R18, R19) |
+| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized | 0, none synthesized | 0 |
+| ECO changes | at most 3% beyond the banned; revision 2: no cell added, removed, resized or moved | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO | not an ECO | 0 added, removed, resized or moved; 69 nets rerouted |
+| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss | 0.055 ns at ss | 0.055 ns at ss |
 
 RTL freeze: the RTL was frozen at commit 21d3cd7 and again, after the two
 fixes of design review section 2, at commit ca20d60. The closure tests of
@@ -275,9 +322,9 @@ revision 2's patches applied to copies with the runs of its bench that read
 ID and STATUS and each bench on the other revision's RTL (`make rev2-ci`).
 CI leaves out routing, the whole sign-off, the views and the project's
 layout checks of all five levels, which `make signoff` runs. A rehearsal of
-CI from a clean clone of commit 5008058, with an empty home folder and the
-whole sign-off of revision 2 running beside it, ended with exit status 0 in
-21 min 33 s.
+CI from a clean clone of commit 3b5c657, with an empty home folder and the
+release run R19 beside it, ended with exit status 0 in 19 min 25 s (one of
+commit 5008058, beside R18's sign-off, in 21 min 33 s).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
@@ -307,8 +354,9 @@ skew, the spare check with the spares it took, the supply-grid comparison
 with the base, its view check and its power-up starts). `NEW_LEVEL_FLAGS`
 passes options such as `--record` to those two alone. `make rev2-cross`
 runs each bench on the other revision, `make rev2-layers` lists the GDS
-layers that revision 2 changes, and `make spare-group-table` writes the
-table of spare groups.
+layers that revision 2 changes, `make rev2-picture` draws the nets that it
+changed (R18), and `make spare-group-table` writes the table of spare
+groups.
 
 The build needs these installed tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
