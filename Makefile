@@ -33,12 +33,19 @@ CELL_LIB_SS  = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_NAME    = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_LEF     = $(RDC_ROOT)/$(KIT)/$(SRAM_NAME).lef
-FLOW_SDC     = constraints/clarence_rdc_flow.sdc
-SDC_FILES    = $(wildcard constraints/*.sdc)
+# The constraints of each mode are $(SDC_STEM)_MODE.sdc. The fast grade's
+# (constraints/clarence_rdc_fast_*.sdc) source the common file too, but only
+# its own stages hash them.
+SDC_STEM    ?= constraints/clarence_rdc
+export SDC_STEM
+FLOW_SDC     = $(SDC_STEM)_flow.sdc
+SDC_FILES    = $(filter-out %_fast_func.sdc %_fast_shift.sdc %_fast_flow.sdc,$(wildcard constraints/*.sdc))
 FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl field.tcl pins.tcl scan_replace.tcl macros.tcl tapcell.tcl face_registers.tcl pdn.tcl)
 
-# Sources in design.json's order, else the package ahead of the modules.
-RTL ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+# Sources in the design file's order, else the package ahead of the modules.
+# The fast grade names its own design file.
+DESIGN_FILE ?= design.json
+RTL ?= $(shell if [ -f $(DESIGN_FILE) ]; then python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))'; \
         else ls rtl/rdc_pkg.sv 2>/dev/null; ls rtl/*.sv 2>/dev/null | grep -v rdc_pkg.sv; fi)
 
 # Synthesis takes the flow's list of cells it must not use.
@@ -68,6 +75,10 @@ endif
 ifeq ($(SPARE),1)
 FLOW_EXTRA_INPUTS += flow/spare.mk flow/spare_post_tapcell.tcl flow/spares.tcl
 endif
+ifeq ($(FAST),1)
+FLOW_EXTRA_INPUTS += flow/fast.mk $(wildcard constraints/clarence_rdc_fast_*.sdc)
+MAX_DELAY_LIMIT    = MAX_DELAY_NS=11.764
+endif
 
 ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
             RDC_ROOT=$(RDC_ROOT) RDC_KIT=$(RDC_ROOT)/$(KIT) RDC_PLATFORM=$(RDC_ROOT)/$(BUILD)/platform \
@@ -95,7 +106,7 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl tools/flow.mk $(FLOW_EXTRA_INPUTS),$(NUM_TAPS) $(RTL)))
 $(eval $(call stamp,floorplan,$(STAMPS)/synth.sha flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(FLOW_EXTRA_INPUTS),))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/padding.tcl flow/config.mk $(FLOW_EXTRA_INPUTS),))
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk $(FLOW_EXTRA_INPUTS),$(PNR_CTS_ARGS)))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/post_cts.tcl flow/config.mk $(FLOW_EXTRA_INPUTS) $(CTS_EXTRA_INPUTS),$(PNR_CTS_ARGS)))
 $(eval $(call stamp,route,$(STAMPS)/cts.sha flow/config.mk flow/global_route.tcl flow/padding.tcl $(FLOW_EXTRA_INPUTS),))
 $(eval $(call stamp,gds,$(STAMPS)/route.sha flow/config.mk flow/pin_shapes.py $(FLOW_EXTRA_INPUTS),))
 
@@ -166,7 +177,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb
 # same rules, so OpenROAD extracts.
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_SDC     := $(wildcard constraints/views/*.sdc)
+VIEW_SDC_STEM ?= constraints/views/clarence_rdc
+export VIEW_SDC_STEM
+VIEW_SDC     := constraints/views/clarence_rdc_common.sdc $(VIEW_SDC_STEM)_func.sdc $(VIEW_SDC_STEM)_shift.sdc
 VIEW_FILES   := clarence_rdc.gds clarence_rdc.lef clarence_rdc.v $(notdir $(VIEW_SDC)) \
                 $(foreach corner,$(VIEW_CORNERS),clarence_rdc_$(corner).lib clarence_rdc_$(corner).spef)
 KIT_RULES    ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -273,7 +286,7 @@ check-spares: $(RESULTS)/3_place.odb
 
 check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	for mode in func shift flow; do \
-	    DB=$(RESULTS)/3_place.odb MODE=$$mode SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) \
+	    DB=$(RESULTS)/3_place.odb MODE=$$mode SRAM_LIB=$(SRAM_LIB) FLOW_HOME=$(FLOW_HOME) $(MAX_DELAY_LIMIT) \
 	        $(PNR) scripts/check_constraints.tcl || exit 1; \
 	done
 
@@ -282,10 +295,24 @@ check-constraints: $(RESULTS)/3_place.odb $(SRAM_LIB)
 timing: $(RESULTS)/3_place.odb $(SRAM_LIB)
 	for stage in 3_place 4_cts 5_route; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    test -f $(RESULTS)/$$stage.odb || continue; \
-	    DB=$(RESULTS)/$$stage.odb SDC=constraints/clarence_rdc_func.sdc CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
+	    DB=$(RESULTS)/$$stage.odb SDC=$(SDC_STEM)_func.sdc CORNER=$$corner SRAM_LIB=$(SRAM_LIB) \
 	        FLOW_HOME=$(FLOW_HOME) RC_PLATFORM=$(RC_PLATFORM) $(PNR) flow/report_timing.tcl > $(BUILD)/timing_$${stage}_$$corner.rpt 2>&1 || exit 1; \
 	    echo "$$stage $$corner"; grep "worst slack" $(BUILD)/timing_$${stage}_$$corner.rpt; \
 	done; done
+
+# Worst slack, failing endpoints, logic depth and wire share by class of path
+# at the slow corner, placed or routed (PATH_CLASSES_STAGE=6_final reads the
+# sign-off's extraction)
+PATH_CLASSES_STAGE ?= 3_place
+PATH_CLASSES_SPEF   = $(if $(filter 6_final,$(PATH_CLASSES_STAGE)),SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef)
+.PHONY: path-classes
+path-classes: $(RESULTS)/$(PATH_CLASSES_STAGE).odb $(SRAM_LIB)
+	mkdir -p $(BUILD)/path_classes
+	DB=$< SDC=$(SDC_STEM)_func.sdc CORNER=ss_100C_1v60 SRAM_LIB=$(SRAM_LIB) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    RC_PLATFORM=$(RC_PLATFORM) $(PATH_CLASSES_SPEF) OUT=$(BUILD)/path_classes/$(PATH_CLASSES_STAGE).csv \
+	    $(CHECK_PNR) scripts/path_classes.tcl > $(BUILD)/path_classes/$(PATH_CLASSES_STAGE).rpt 2>&1 \
+	    || { tail -3 $(BUILD)/path_classes/$(PATH_CLASSES_STAGE).rpt; exit 1; }
+	sed -n '/^class /,/^design /p' $(BUILD)/path_classes/$(PATH_CLASSES_STAGE).rpt
 
 picture: $(RESULTS)/3_place.def
 	DEF=$(RESULTS)/3_place.def PNG=$(RDC_ROOT)/$(BUILD)/3_place.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
@@ -749,3 +776,33 @@ rev2-signoff-in-spare: rev2-layout $(REV2_SYNTH)/clarence_rdc.v
 	done; \
 	exit $$status
 endif
+
+# ------------------------------------------------------------------------------
+# Fast speed grade: ch_clk at 85 MHz in the compact outline
+# ------------------------------------------------------------------------------
+# The released function with ch_clk at 11.764 ns, laid out in the spare
+# base's floorplan with its spare groups, a level of its own: its design file
+# (design_fast.json), constraints (constraints/clarence_rdc_fast_*.sdc), configuration
+# (flow/fast.mk) and build folder. fast-place, fast-gds, fast-timing,
+# fast-check-floorplan, fast-check-spares, fast-views and the like, and
+# fast-signoff for its sign-off and own checks.
+FAST_BUILD := build/fast
+FAST_MAKE   = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_CONFIG=flow/fast.mk COMPACT=1 SPARE=1 FAST=1 \
+              DESIGN_FILE=design_fast.json SDC_STEM=constraints/clarence_rdc_fast \
+              VIEW_SDC_STEM=constraints/views/clarence_rdc_fast \
+              LEVEL_CONFIG=signoff/clarence_rdc_fast.toml LEVEL_SIGNOFF_FLAGS="$(NEW_LEVEL_FLAGS)" \
+              LEVEL_CHECKS="reset-x scan-shift utilization hold-share port-skew equiv-final view-check check-spares powerup-fast latency"
+
+.PHONY: fast fast-signoff powerup-fast
+fast:
+	+$(FAST_MAKE) gds
+fast-signoff:
+	+$(FAST_MAKE) compact-checks
+fast-%:
+	+$(FAST_MAKE) $*
+
+# The top bench on the fast grade's RTL at 11.764 ns from the power-up starts
+# of continuous integration
+powerup-fast:
+	STARTS="$(POWERUP_CI_STARTS)" JOBS=$(POWERUP_JOBS) DESIGN=design_fast.json PERIOD_NS=11.764 \
+	    OUT=$(FAST_BUILD)/checks/powerup_ci sh scripts/powerup_starts.sh fast_ci

@@ -30,7 +30,7 @@ if {[info exists ::env(CORNER)]} {
     read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
     read_liberty $::env(SRAM_LIB)
     read_db $::env(DB)
-    read_sdc constraints/views/clarence_rdc_func.sdc
+    read_sdc [expr {[info exists ::env(VIEW_SDC_STEM)] ? $::env(VIEW_SDC_STEM) : "constraints/views/clarence_rdc"}]_func.sdc
     read_spef $::env(SPEF)
     write_timing_model -library_name clarence_rdc_$corner $out/clarence_rdc_$corner.lib
     exit 0

@@ -23,7 +23,7 @@ read_liberty $cell_lib
 read_liberty $::env(SRAM_LIB)
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc constraints/clarence_rdc_func.sdc
+read_sdc [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/clarence_rdc"}]_func.sdc
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 

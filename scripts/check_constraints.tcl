@@ -2,8 +2,9 @@
 # check_constraints.tcl    placed design against every mode's constraints
 # ==============================================================================
 # DB names the placed database and MODE the constraints (func, shift, flow).
-# Fails on a query that matches nothing, an unconstrained endpoint, an
-# illegal placement or an open supply grid.
+# Fails on a query that matches nothing, an unconstrained endpoint, a reset or
+# crossing bound other than MAX_DELAY_NS (13.333 by default), an illegal
+# placement or an open supply grid.
 
 set passed 0
 set failed 0
@@ -53,7 +54,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 set mode $::env(MODE)
-read_sdc constraints/clarence_rdc_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/clarence_rdc"}]_$mode.sdc
 verdict sdc_matches_$mode [expr {![llength $::empty_queries]}] \
     [expr {[llength $::empty_queries] ? [lrange $::empty_queries 0 2] : "every query of the $mode constraints matches"}]
 
@@ -64,6 +65,27 @@ with_output_to_variable report {
 set lines [lsearch -all -inline -regexp [split $report \n] {\S}]
 verdict constrained_$mode [expr {![llength $lines]}] \
     [expr {[llength $lines] ? "[llength $lines] lines from check_setup, first [lrange $lines 0 2]" : "check_setup clean"}]
+
+# ------------------------------------------------------------------------------
+# Reset and crossing bounds
+# ------------------------------------------------------------------------------
+# The bound is read from the worst path of each group, as the timer applies it.
+set bound [expr {[info exists ::env(MAX_DELAY_NS)] ? $::env(MAX_DELAY_NS) : 13.333}]
+set groups [list \
+    "ch_clk to sys_clk" [list -from [get_clocks ch_clk] -to [get_clocks sys_clk]] \
+    "sys_clk to ch_clk" [list -from [get_clocks sys_clk] -to [get_clocks ch_clk]] \
+    "reset inputs"      [list -from [get_ports {ch_rst_n sys_rst_n}]]]
+set wrong {}
+foreach {group points} $groups {
+    with_output_to_variable report { report_checks {*}$points -path_delay max -format full -digits 3 }
+    if {![regexp -line {^\s*([0-9.]+)\s+[0-9.]+\s+max_delay\s*$} $report -> value]} {
+        lappend wrong "$group: no max_delay"
+    } elseif {abs($value - $bound) > 0.0005} {
+        lappend wrong "$group: $value ns"
+    }
+}
+verdict max_delay_$mode [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? "bound is not $bound ns: [join $wrong {; }]" : "reset and crossing paths bounded at $bound ns"}]
 
 # ------------------------------------------------------------------------------
 # Placement and supplies

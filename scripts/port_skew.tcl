@@ -19,7 +19,7 @@ set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set kit    $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
 set sram_lib $kit/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-set sdc      constraints/clarence_rdc_${mode}.sdc
+set sdc      [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/clarence_rdc"}]_${mode}.sdc
 foreach file [list $cell_lib $sram_lib $sdc] {
     if {![file exists $file]} { fail "missing $file" }
 }

@@ -3,9 +3,10 @@
 # powerup_starts.sh    The top bench from random power-up starts
 # ==============================================================================
 # Usage: powerup_starts.sh NAME [NETLIST]. Without a netlist the RTL of
-# design.json is run. Environment: STARTS, RUNS ("test" or "test+then"),
-# BENCH, BENCH_INC (the folder of the bench's runs file), RTL_ROOT (a folder
-# holding a changed copy of rtl/), JOBS, BUILD_JOBS, OUT, OPT.
+# the design file (DESIGN, default design.json) is run. Environment: STARTS,
+# RUNS ("test" or "test+then"), BENCH, BENCH_INC (the folder of the bench's
+# runs file), RTL_ROOT (a folder holding a changed copy of rtl/), PERIOD_NS
+# (the ch_clk period of every run, default 13.333), JOBS, BUILD_JOBS, OUT, OPT.
 
 # A start N sets every register and memory bit at random from seed N, as the
 # sign-off's gate-level runs do, so that a start number names the same state
@@ -34,13 +35,15 @@ jobs=${JOBS:-4}
 build_jobs=${BUILD_JOBS:-4}
 out=${OUT:-build/checks/powerup/$name}
 timeout_s=${RUN_TIMEOUT:-900}
+design=${DESIGN:-design.json}
+period_ns=${PERIOD_NS:-13.333}
 
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 command -v verilator > /dev/null || fail "the simulator (verilator) is not on PATH"
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" "$bench" \
-            "$bench_inc/clarence_rdc_tb_runs.svh" design.json; do
+            "$bench_inc/clarence_rdc_tb_runs.svh" "$design"; do
     [ -f "$file" ] || fail "missing $file"
 done
 [ -z "$netlist" ] || [ -f "$netlist" ] || fail "no netlist $netlist"
@@ -84,8 +87,8 @@ fi
     if [ -n "$netlist" ]; then
         echo "$out/flat.v"
     else
-        python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root" \
-            || fail "design.json lists no files"
+        python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' "$rtl_root" "$design" \
+            || fail "$design lists no files"
     fi
     echo "$bench"
     echo "-v $cells/primitives.v"
@@ -124,7 +127,7 @@ count=$(wc -l < "$out/jobs.txt")
 [ "$count" -gt 0 ] || fail "$name: no run to make"
 
 echo "powerup_starts: $count runs of $name, $jobs side by side"
-export out timeout_s
+export out timeout_s period_ns
 xargs -P "$jobs" -L 1 sh -c '
     run=$1; start=$2
     test=${run%%+*}
@@ -132,7 +135,7 @@ xargs -P "$jobs" -L 1 sh -c '
     case "$run" in *+*) then="+then=${run#*+}" ;; esac
     log=$out/runs/$run.start$start.log
     status=0
-    timeout "$timeout_s" "$out/obj/bench" +test="$test" $then +period_ns=13.333 \
+    timeout "$timeout_s" "$out/obj/bench" +test="$test" $then +period_ns="$period_ns" \
         +verilator+rand+reset+2 +verilator+seed+"$start" > "$log" 2>&1 || status=$?
     echo "$status" > "$log.status"
 ' sh < "$out/jobs.txt" || true
@@ -157,4 +160,4 @@ done < "$out/jobs.txt"
 if [ "$failed" -ne 0 ] || [ "$passed" -ne "$count" ]; then
     fail "$name: $failed of $count runs failed"
 fi
-echo "powerup_starts: PASS $name: $passed runs from starts $(echo $starts | tr '\n' ' ')"
+echo "powerup_starts: PASS $name: $passed runs at ch_clk $period_ns ns from starts $(echo $starts | tr '\n' ' ')"

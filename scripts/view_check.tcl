@@ -38,7 +38,7 @@ foreach name {CORNER RECORD PDK_ROOT FLOW_HOME} {
 set corner $::env(CORNER)
 set record $::env(RECORD)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set sdc constraints/clarence_rdc_func.sdc
+set sdc [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "constraints/clarence_rdc"}]_func.sdc
 foreach file [list $cell_lib $sdc] {
     if {![file readable $file]} { fail "cannot read $file" }
 }

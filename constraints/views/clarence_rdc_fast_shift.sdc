@@ -1,0 +1,13 @@
+# ==============================================================================
+# clarence_rdc_fast_shift.sdc    fast grade views, scan shift mode
+# ==============================================================================
+set rdc_mode    shift
+set ch_period   40.0
+set sys_period  40.0
+
+source [file join [file dirname [info script]] clarence_rdc_common.sdc]
+
+# Reset and crossing bounds follow the fast grade's ch_clk period.
+set_max_delay 11.764 -ignore_clock_latency -from $reset_ports
+set_max_delay 11.764 -ignore_clock_latency -from [get_clocks ch_clk] -to [get_clocks sys_clk]
+set_max_delay 11.764 -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks ch_clk]
