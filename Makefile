@@ -77,6 +77,7 @@ FLOW_EXTRA_INPUTS += flow/spare.mk flow/spare_post_tapcell.tcl flow/spares.tcl
 endif
 ifeq ($(FAST),1)
 FLOW_EXTRA_INPUTS += flow/fast.mk $(wildcard constraints/clarence_rdc_fast_*.sdc)
+CTS_EXTRA_INPUTS   = flow/fast_post_cts.tcl
 MAX_DELAY_LIMIT    = MAX_DELAY_NS=11.764
 endif
 

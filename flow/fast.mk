@@ -9,3 +9,8 @@ include $(RDC_ROOT)/flow/spare.mk
 export VERILOG_FILES = $(RDC_ROOT)/build/fast/synth/clarence_rdc.v
 export SDC_FILE      = $(RDC_ROOT)/constraints/clarence_rdc_fast_flow.sdc
 export RDC_SDC       = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export POST_CTS_TCL = $(RDC_ROOT)/flow/fast_post_cts.tcl
