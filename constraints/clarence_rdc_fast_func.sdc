@@ -16,3 +16,9 @@ source [file join [file dirname [info script]] clarence_rdc_common.sdc]
 set_max_delay $rdc_bound -ignore_clock_latency -from $reset_ports
 set_max_delay $rdc_bound -ignore_clock_latency -from [get_clocks ch_clk] -to [get_clocks sys_clk]
 set_max_delay $rdc_bound -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks ch_clk]
+
+# The ch_clk scan chains shift only in mode shift, at 40 ns. Here their ports
+# take 8 ns of the 11.764 ns period, as the released budget of 10 ns would
+# leave 1.4 ns for the scan_in wire and the scan flip-flop's setup.
+set_input_delay  {*}$ch_outside -max 8.0 $ch_scan_in
+set_output_delay {*}$ch_outside -max 8.0 $ch_scan_out

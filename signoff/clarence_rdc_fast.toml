@@ -69,14 +69,37 @@ input_ns = [0.0, 10.0]
 name      = ["cmd_ready"]
 output_ns = [0.0, 9.0]
 
-# Scan ports, on their chain's clock. Their budgets are those of mode shift,
-# which mode func keeps although scan_out is undefined there.
+# Scan ports, on their chain's clock. In mode shift they keep the released
+# budgets. In mode func, where no chain shifts, the ports of the ch_clk chains
+# take 8 ns of the 11.764 ns period and those of the sys_clk chains 10 ns.
 [[timing.port]]
 name      = ["scan_in"]
+modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 
 [[timing.port]]
 name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]"]
+modes     = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["scan_in[6]", "scan_in[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out[6]", "scan_out[7]"]
+modes     = ["func"]
 output_ns = [0.0, 10.0]
 
 # In shift mode the functional ports keep their functional budgets.
