@@ -13,8 +13,15 @@ set rdc_bound   11.764
 
 source [file join [file dirname [info script]] clarence_rdc_common.sdc]
 
+# The resets have no timing to either clock and are bounded by one ch_clk
+# period into their synchronizers.
 set_max_delay $rdc_bound -ignore_clock_latency -from $reset_ports
+
+# Every crossing ends in a 2-flop synchronizer or in a held word that a
+# synchronized toggle or Gray pointer qualifies, bounded by one ch_clk period.
 set_max_delay $rdc_bound -ignore_clock_latency -from [get_clocks ch_clk] -to [get_clocks sys_clk]
+
+# Same bound for the configuration and status words from sys_clk to ch_clk.
 set_max_delay $rdc_bound -ignore_clock_latency -from [get_clocks sys_clk] -to [get_clocks ch_clk]
 
 # The ch_clk scan chains shift only in mode shift, at 40 ns. Here their ports
