@@ -14,3 +14,12 @@ export RDC_SDC       = $(SDC_FILE)
 # Clock tree
 # ------------------------------------------------------------------------------
 export POST_CTS_TCL = $(RDC_ROOT)/flow/fast_post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# The groups are placed until every row point, sampled 10 um apart, lies
+# within reach. At the spare base's 100 um a repair inverter of the fast
+# grade stood 100.1 um from its nearest group, between two samples, so the
+# placement covers 95 um and the check keeps its 100 um.
+export RDC_SPARE_REACH = 95
