@@ -103,6 +103,14 @@ if {[info exists ::env(DB)]} {
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
 
+    # The reset bounds (set_max_delay -from alone) make every pin they reach
+    # an endpoint, an antenna diode's too, although a diode has no timing
+    # check and no timing model keeps it. Paths to diodes are left out.
+    set diodes [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__diode_*" *]
+    if {[llength $diodes]} {
+        set_false_path -to [get_pins -of_objects $diodes]
+    }
+
     set block [ord::get_db_block]
     set channel [open $record w]
     puts $channel [list corner $corner]
