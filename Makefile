@@ -370,18 +370,46 @@ port-skew: $(RESULTS)/3_place.odb
 # ------------------------------------------------------------------------------
 # Every stage is rebuilt whose inputs changed, then the sign-off command and
 # the project's own checks run. Each runs even when an earlier one failed,
-# and the target fails if any did.
-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+# and the target fails if any did. The six builds run in three chains side by
+# side, each build after the one it starts from: the frozen design and its
+# ECO, the compact derivative and the fast grade, the spare base and
+# revision 2. Each chain's output goes to its log in SIGNOFF_LOGS.
+SIGNOFF_LOGS ?= build/signoff_logs
+SIGNOFF_CHAINS = frozen-chain compact-chain spare-chain
+.PHONY: signoff frozen-signoff $(SIGNOFF_CHAINS)
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; pids=""; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	    $(MAKE) --no-print-directory $$chain > $(SIGNOFF_LOGS)/$$chain.log 2>&1 & pids="$$pids $$!:$$chain"; \
+	done; \
+	for entry in $$pids; do \
+	    wait $${entry%%:*} || { echo "make signoff: $${entry#*:} failed"; status=1; }; \
+	done; \
+	grep -h -E '^SIGNOFF|^make .*failed' $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .log,$(SIGNOFF_CHAINS))); \
+	exit $$status
+
+frozen-signoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	status=0; \
 	signoff run signoff/clarence_rdc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in reset-x scan-shift utilization hold-share port-skew view-check; do \
 	    $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || { echo "make signoff: the ECO's sign-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory compact-signoff || { echo "make signoff: the compact derivative's sign-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory spare-signoff || { echo "make signoff: the spare base's sign-off failed"; status=1; }; \
-	$(MAKE) --no-print-directory rev2-signoff || { echo "make signoff: revision 2's sign-off failed"; status=1; }; \
 	exit $$status
+
+# chain FIRST, SECOND: both sign-offs, the second even when the first failed
+define signoff_chain
+	status=0; \
+	$(MAKE) --no-print-directory $(1) || { echo "make signoff: $(1) failed"; status=1; }; \
+	$(MAKE) --no-print-directory $(2) || { echo "make signoff: $(2) failed"; status=1; }; \
+	exit $$status
+endef
+frozen-chain:
+	$(call signoff_chain,frozen-signoff,eco-signoff)
+compact-chain:
+	$(call signoff_chain,compact-signoff,fast-signoff)
+spare-chain:
+	$(call signoff_chain,spare-signoff,rev2-signoff)
 
 # Front end's adaptation latency test
 latency:
@@ -425,12 +453,13 @@ unit:
 
 # The landing checks: sources, bench, mutants and coverage, the flow through
 # placement with its own checks, the equivalence of the placed netlist and the
-# early sign-off, the compact derivative and the spare base through placement
-# with their floorplan and spare checks, the top bench from the power-up starts
-# of POWERUP_CI_STARTS, and revision 2's patches with the runs of its bench
-# that read ID and STATUS. The function checks, the power-up starts and the
-# revision-2 runs go beside the flow, since none needs another's results, and
-# their reports are printed when all have ended.
+# early sign-off, the compact derivative, the spare base and the fast grade
+# through placement with their floorplan, spare and constraint checks, the top
+# bench from the power-up starts of POWERUP_CI_STARTS at 13.333 ns and at
+# 11.764 ns, the fast grade's stall runs, and revision 2's patches with the
+# runs of its bench that read ID and STATUS. The function checks, the bench
+# runs and the revision-2 runs go beside the flow, since none needs another's
+# results, and their reports are printed when all have ended.
 CI_FUNCTION = build/signoff/function
 # The flow through placement is done within a few minutes, and the mutant runs
 # then have the machine to themselves, so they take every core.
@@ -441,17 +470,21 @@ ci:
 	    -j $(CI_CORES) --out $(CI_FUNCTION) > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory powerup-ci > $(BUILD)/ci_powerup.log 2>&1 & powerup=$$!; \
 	$(MAKE) --no-print-directory rev2-ci > $(BUILD)/ci_rev2.log 2>&1 & rev2=$$!; \
+	$(MAKE) --no-print-directory fast-bench-ci > $(BUILD)/ci_fast_bench.log 2>&1 & fast=$$!; \
 	status=0; \
 	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan \
-	              spare-check-floorplan spare-check-spares; do \
+	              spare-check-floorplan spare-check-spares fast-rtl fast-check-floorplan fast-check-spares \
+	              fast-check-constraints; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
 	done; \
 	wait $$function || { echo "make ci: sign-off function checks failed"; status=1; }; \
 	wait $$powerup || { echo "make ci: power-up starts failed"; status=1; }; \
 	wait $$rev2 || { echo "make ci: revision-2 bench runs failed"; status=1; }; \
+	wait $$fast || { echo "make ci: fast grade bench runs failed"; status=1; }; \
 	cat $(BUILD)/ci_function.log; \
 	tail -n 20 $(BUILD)/ci_powerup.log; \
 	tail -n 20 $(BUILD)/ci_rev2.log; \
+	grep -E '^(powerup_starts|stall|FIGURE)' $(BUILD)/ci_fast_bench.log; \
 	exit $$status
 
 clean:
@@ -807,3 +840,24 @@ fast-%:
 powerup-fast:
 	STARTS="$(POWERUP_CI_STARTS)" JOBS=$(POWERUP_JOBS) DESIGN=design_fast.json PERIOD_NS=11.764 \
 	    OUT=$(FAST_BUILD)/checks/powerup_ci sh scripts/powerup_starts.sh fast_ci
+
+# The fast grade's RTL against the released RTL: the same files, or the check
+# fails until a changed unit has its proof
+.PHONY: fast-rtl fast-bench-ci
+fast-rtl:
+	python3 scripts/fast_rtl.py design.json design_fast.json
+
+# For continuous integration: the top bench at 11.764 ns from the power-up
+# starts, and both stall runs
+fast-bench-ci:
+	$(MAKE) --no-print-directory powerup-fast POWERUP_JOBS=3
+	$(MAKE) --no-print-directory stall-fast
+	$(MAKE) --no-print-directory stall-fast-bad
+
+# det_ready stalls from every phase of the word cycle on the fast grade's RTL
+# at 11.764 ns, and the same sweep claiming 80 cycles safe, which must fail
+.PHONY: stall-fast stall-fast-bad
+stall-fast:
+	bash tests/unit/stall.sh
+stall-fast-bad:
+	bash tests/unit/stall.sh --safe 80 --expect-fail
