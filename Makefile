@@ -76,9 +76,10 @@ ifeq ($(SPARE),1)
 FLOW_EXTRA_INPUTS += flow/spare.mk flow/spare_post_tapcell.tcl flow/spares.tcl
 endif
 ifeq ($(FAST),1)
-FLOW_EXTRA_INPUTS += flow/fast.mk $(wildcard constraints/clarence_rdc_fast_*.sdc)
+FLOW_EXTRA_INPUTS += flow/fast.mk $(wildcard constraints/clarence_rdc_fast_*.sdc) flow/enclosed_area.py
 CTS_EXTRA_INPUTS   = flow/fast_post_cts.tcl
 MAX_DELAY_LIMIT    = MAX_DELAY_NS=11.764
+KIT_UPDATE        += $(BUILD)/platform/enclosed_area.done
 endif
 
 ORFS_VARS = DESIGN_CONFIG=$(RDC_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(RDC_ROOT)/$(WORK) FLOW_HOME=$(FLOW_HOME) \
@@ -318,6 +319,16 @@ path-classes: $(RESULTS)/$(PATH_CLASSES_STAGE).odb $(SRAM_LIB)
 picture: $(RESULTS)/3_place.def
 	DEF=$(RESULTS)/3_place.def PNG=$(RDC_ROOT)/$(BUILD)/3_place.png FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# A run record's routed picture of the final layout, 445 pixels wide with the
+# legend and, on the spare levels, the spare groups ringed
+LAYOUT_PICTURE ?= $(BUILD)/layout.png
+.PHONY: layout-picture
+layout-picture: $(RESULTS)/6_final.def
+	DEF=$< VIEW=routed RESOLUTION=0.5 PNG=$(RDC_ROOT)/$(BUILD)/6_final_full.png PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/layout_picture.log 2>&1 \
+	    || { tail $(BUILD)/layout_picture.log; exit 1; }
+	$(if $(filter 1,$(SPARE)),MARK_DEF=$<) /usr/bin/python3 scripts/small_picture.py $(BUILD)/6_final_full.png $(LAYOUT_PICTURE) 445 routed
 
 # Cell counts at each planned tap count, from synthesis alone.
 sweep: $(SRAM_LIB)
@@ -603,6 +614,12 @@ $(KIT)/kit_update.done: $(STAMPS)/kit.sha
 	rm -f $(BUILD)/platform/setRC.tcl $(BUILD)/platform/rcx_patterns.rules
 	cp $(KIT)/layer_rc.tcl $(BUILD)/platform/setRC.tcl
 	cp $(KIT)/rcx_patterns.rules $(BUILD)/platform/rcx_patterns.rules
+	touch $@
+
+# The fast grade's platform copy also states the met3 and met4 hole rule,
+# which the kit's technology LEF leaves out (its first layout broke m3.7).
+$(BUILD)/platform/enclosed_area.done: $(KIT)/kit_update.done flow/enclosed_area.py
+	python3 flow/enclosed_area.py $(BUILD)/platform/lef/sky130_fd_sc_hd.tlef
 	touch $@
 
 # The final netlist against the RTL. The flow writes its own final netlist, so
