@@ -600,3 +600,57 @@ finding. R17 is the spare base's sign-off and R18 revision 2's, both in
      - None needed if the sign-off's electrical check passes.
      - The spare base's electrical check, 19 of 19 items, every tie net
        included (R17).
+
+7 Fast speed grade
+==================
+
+The plan of the fast grade (specification section 11) was reviewed before
+the layout. Two findings changed the plan. The following table gives each
+with its failing case, the fix and the run or test that covers it. R20 and
+R21 are the fast grade's closure and sign-off, both in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 30 32
+
+   * - Id
+     - Failing case
+     - Fix
+     - Cover
+   * - F1
+     - The released interface lets det_ready stay low for 80 sys_clk
+       cycles. At 85 MHz a word completes every 94.1 ns, and the output
+       register and the 16-word FIFO hold 17. With det_ready low from edge
+       P1 to P80 after word j is taken at P0, word j+18 is written 1594 to
+       1634 ns after P0, before the slot freed at P81 reaches the write side
+       (1643.5 ns or later), so it is dropped at every clock phase. The
+       locked bench holds det_ready low for 70 cycles, so no run of it would
+       show the drop. A deeper FIFO would change when a word drops, which
+       the proof of equality with the released RTL rejects.
+     - The fast grade states its own allowance: det_ready low for at most
+       70 sys_clk cycles (1.4 us) at a time and high in at least 22% of the
+       cycles over a long interval (interface section 9, integration notes).
+       A chip takes the fast grade only with a demodulator that meets it.
+     - The directed stall run at 11.764 ns (``make stall-fast``, R20):
+       2,457 stalls of 70 to 82 cycles from 189 phases of the word cycle.
+       No word is lost at 74 cycles or less, at every phase. A 75-cycle
+       stall drops a word at 7 phases, where the stall starts just after a
+       word has been loaded into the output register, so the worst safe
+       stall is 74 cycles, not the 76 of the failing case, and the 70-cycle
+       allowance keeps 4 cycles. 80 cycles drop a word at every phase. The
+       same sweep claiming 80 cycles safe fails (``make
+       stall-fast-bad``).
+   * - F2
+     - The plan let the macro field and its channels move for timing. The
+       ECC pins stand over x = 682 to 774 um with the ECC channel (677 to
+       779 um) under them. Moving the west column east by more than 1.7 um
+       takes the channel under 100 um, moving the channel makes the 145 ECC
+       wires cross a bank, and a vertical move must keep the 4.34 um
+       clearance to the fixed met5 straps.
+     - The macro field and the channels keep their compact places and the
+       datapath its 167 um strip (specification section 11.2). Closure
+       comes from synthesis and placement at the new period, sizing,
+       restructuring and clock skew.
+     - The fast grade's floorplan checks, which are the compact ones, in
+       continuous integration and at sign-off (R21). The fast grade closed
+       with the compact floorplan unchanged (R20).

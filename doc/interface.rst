@@ -518,3 +518,33 @@ The stages take no reset from this block, because they belong to the ECC
 controller's path. A sys or ch reset drops no beat and changes no stage, and
 beats presented during a reset pass through unchanged. After power-up the
 stages are not defined until the first beats have passed through them.
+
+9 Fast speed grade
+==================
+
+The fast grade runs ch_clk at 85 MHz (11.764 ns) with the ports, register
+map and behaviour of sections 2 to 8. Only the figures that follow from the
+word rate change. They are given in the following table beside those at
+75 MHz.
+
+======================================  ==================  ==================
+Figure                                  75 MHz              85 MHz
+======================================  ==================  ==================
+Word completed every                    106.7 ns            94.1 ns
+det_ready low, at a time                80 sys_clk cycles   70 sys_clk cycles
+                                        (1.6 us)            (1.4 us)
+det_ready high, over a long interval    18.8% of cycles     22% of cycles
+ch internal reset, at least             93.3 ns             82.35 ns
+======================================  ==================  ==================
+
+A demodulator must meet both det_ready figures. The 70-cycle figure keeps
+the rule of section 3.3 (15 word times). A stall of 75 cycles or more can
+drop a word, when it starts just after a word has been loaded into the
+output register. If det_ready is high in fewer than 22% of the cycles over a
+long interval, the FIFO fills and words are dropped, however short each
+stall.
+
+The shared FIFO and handshake reset of section 7.3 asserts within four
+sys_clk edges (80 ns) of STATUS.ch_reset. The ch internal reset lasts at
+least seven ch_clk periods, 82.35 ns at 11.764 ns, so the ch ends of the
+handshakes still stay in reset without a gap, with 2.35 ns of margin.

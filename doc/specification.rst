@@ -899,3 +899,222 @@ Hold-cell share                               under 8%, no banned instance    sp
 Hold-cell share before and after the change   under 8%, no banned instance    rev2
 Power-up starts                               pass                            rev2
 ============================================  ==============================  ======
+
+11 Fast speed grade
+===================
+
+The fast grade is the block at ch_clk 85 MHz (11.764 ns), for a drive
+generation that reads 170 Mb/s. It has the released function and register
+map revision 1 (ID 0xC11D at NUM_TAPS = 13), the compact derivative's
+outline and pins on the late kit update, and the spare groups of section
+10.2. A chip can take it in place of the compact derivative or the spare
+base with no change to its floorplan or register driver, given a
+demodulator that meets the stall allowance of section 11.7.
+
+11.1 Level and build
+--------------------
+
+The level ``clarence_rdc_fast`` has its own design file
+(``design_fast.json``), constraints (``constraints/clarence_rdc_fast_*.sdc``
+and their view versions), flow configuration (``flow/fast.mk``), sign-off
+configuration (``signoff/clarence_rdc_fast.toml``), build folder
+(``build/fast``) and make targets (``fast-*``). The sign-off configuration
+includes the locked ``signoff/clarence_rdc_fast.limits.toml``. Against the
+compact limits, it changes the functional ch_clk period to 11.764 ns, the
+longest set_max_delay to 11.764 ns and the throughput goal to 170 Mb/s.
+Everything else is the compact derivative's: the late kit update, sys_clk
+at 50 MHz, scan shift at 25 MHz, the uncertainties and 5% OCV, the port
+budgets in ns, drivers and loads, signal layers met1 to met4 with the met5
+grid, the 3% IR-drop limit, the hold-buffer limit, the cell ceiling and a die
+of at most 2,200,000 um2. The locked top testbench and its cases judge the
+fast grade unchanged, with every run at ``+period_ns=11.764``.
+
+Release 1.3 holds six builds. The five of Release 1.2 keep their files and
+layouts, and the files that their stages read do not change. The fast grade
+is listed with them in the following table.
+
+==========================  ===========  ========  ========  ======================
+Level                       Kit          Register  ch_clk    Base layers
+                                         map
+==========================  ===========  ========  ========  ======================
+clarence_rdc                as released  1         75 MHz    own (frozen design)
+clarence_rdc_eco            late update  1         75 MHz    the frozen design's
+clarence_rdc_compact        late update  1         75 MHz    own
+clarence_rdc_compact_spare  late update  1         75 MHz    own, with spare groups
+clarence_rdc_compact_rev2   late update  2         75 MHz    the spare base's
+clarence_rdc_fast           late update  1         85 MHz    own, with spare groups
+==========================  ===========  ========  ========  ======================
+
+11.2 Floorplan
+--------------
+
+The fast grade keeps the spare base's floorplan: the die of 1288.92 um x
+1675.52 um, the pins in their compact places, the met5 grid, the macro field
+and its channels, the 167 um datapath strip west of the field, and the spare
+groups on their 140 um grid. The field cannot move sideways. The ECC pins
+stand over x = 682 to 774 um and the ECC channel (677 to 779 um, 101.7 um
+wide) lies under them. The west bank column ends at the channel and the east
+column has about 0.2 um to spare, so a move of the west column east by more
+than 1.7 um takes the channel under 100 um, and a move of the channel makes
+the 145 ECC wires cross a bank. A vertical move of a bank must keep its
+4.34 um clearance to the fixed met5 straps, so it goes in steps of the strap
+pitch (13.6 um), and it leaves the strip as it is. Closure therefore comes
+from placement inside the strip, sizing, restructuring and clock skew, not
+from the floorplan. The fast grade's floorplan, spare and constraint checks
+are the compact ones, with the crossing bound at 11.764 ns.
+
+11.3 Path classes at 85 MHz
+---------------------------
+
+The paths of the compact derivative are grouped into classes by where they
+start and end. The slack of each class at ss_100C_1v60 is read with OCV,
+uncertainty, scan flip-flops and clock gates in (``make path-classes``,
+``scripts/path_classes.tcl``), which also gives the logic depth of the worst
+paths and the share of wire delay in the worst one. The following table
+gives the compact derivative's routed slack at 75 MHz (R13's layout rebuilt,
+with its sign-off extraction) and what each class needs at 85 MHz, where
+every ch_clk path loses 1.569 ns.
+
+==================================  ==========  =======  =======  ==========================
+Class                               Slack at    Depth    Wire     Closed at 85 MHz by
+                                    75 MHz               share
+==================================  ==========  =======  =======  ==========================
+Reference level to branch metric    +0.973 ns   17       0.5%     synthesis at 11.764 ns,
+                                                                  placement and sizing
+Equalized sample to branch metric   +0.994 ns   20       1.0%     same
+Branch metric to ACS                +1.558 ns   18       0.1%     same
+ACS recursion                       +1.292 ns   23       0.4%     same
+Best state to LMS                   +1.207 ns   22       1.3%     same
+FIR stages                          +1.467 ns   24       0.1%     same
+RLL slicer                          +2.342 ns   24       0.1%     margin
+SRAM read capture                   +5.214 ns   0        0.0%     margin (half cycle)
+ADC inputs                          +5.964 ns   2        6.5%     margin
+Scan ports, functional mode         +0.769 ns   2        0.4%     port budget (below)
+Crossings                           +8.250 ns   7        0.1%     bound at 11.764 ns
+sys side                            +4.763 ns   7        2.6%     unchanged clock
+==================================  ==========  =======  =======  ==========================
+
+The datapath classes are logic, not wire: 17 to 24 cells deep with 1.3% or
+less of their delay in wire. They are closed in this order. First the
+released RTL is synthesized and placed at 11.764 ns, so that the mapper and
+the placer's repair size these paths for the new period. Then the
+branch-metric, ACS and best-state cluster is placed beside the
+reference-level registers inside the strip, and the reference-level fanout
+is sized and buffered. Then a stage is restructured where a placed report
+still shows a miss, and useful clock skew is taken last, only where the
+neighbouring paths have the slack. Each step is judged at placement or
+global routing against the baseline table of the released RTL placed at 85
+MHz (R20 in ``runs/``), and detailed routing starts only when timing is
+nearly met.
+
+The ch_clk scan chains do not shift in functional mode, but their ports keep
+a budget there so that no port is left untimed. The released budget of
+10 ns would leave 1.4 ns of the 11.764 ns period for the wire from scan_in
+and the scan flip-flop's setup, so in the fast grade those ports take 8 ns in
+functional mode and keep 10 ns in shift mode. The sys_clk chains keep 10 ns.
+
+The tree builder may bring an SRAM clock pin in ahead of the register tree
+on its own branch. A pin more than 0.1 ns ahead of the earliest register
+gets clock buffers on its branch after the tree is built, until it is inside
+that window, and the flow's tree check then applies as in section 9.5.
+
+11.4 RTL changes
+----------------
+
+The fast grade's RTL is the released RTL. A change is made only for a path
+that a placed or routed report shows, and then as a separate file or a patch
+applied to a copy, named in the fast grade's design file, so that the
+released RTL files and builds do not change. Before a changed RTL is laid
+out it is proved equal to the released RTL, with registers matched, or by a
+sequential proof where a register moves. A change whose proof is undecided
+is not taken. No stage is added on the adaptation path and the ACS
+recursion stays one cycle, because both are fixed by the architecture, and
+the latency test must still give 15 cycles at 13 taps.
+
+11.5 Clock trees and hold
+-------------------------
+
+The trees are built as in section 9.5, with the updated kit's dont-use list
+and the skew bound of 0.30 ns. Hold does not depend on the period, so the
+hold plan and its 0.15 ns repair margin at ff_n40C_1v95 are the compact
+derivative's. The port budgets count from the mean arrival at the registers,
+so the fast grade's Liberty views carry its own clock latencies.
+
+11.6 Power and IR drop
+----------------------
+
+Power rises with ch_clk. The spare base draws 92.9 mW on the workload at 75
+MHz (R17), 53.3 mW of it in the six SRAMs, and nearly all of the rest in the
+ch_clk domain. Scaling the ch_clk part by 85/75 gives about 105 mW at 85 MHz,
+an upper bound, because the sys_clk domain and leakage do not scale. The
+static drop of the spare base is 0.044% (0.797 mV), so at 13% more current
+it stays near 0.05%, against the 3% limit. Both figures, with the SRAMs'
+share, are reported by the fast grade's sign-off on the workload at 85 MHz.
+
+11.7 Stall allowance
+--------------------
+
+The FIFO keeps its 16 words, because a deeper FIFO would change when a word
+is dropped and the fast RTL would no longer equal the released RTL. A word
+now completes every 8 x 11.764 = 94.1 ns, so the FIFO and the output
+register, 17 places, cover a shorter stall than at 75 MHz. With det_ready
+low from sys_clk edge P1 to P80 after a word is taken at P0, the 18th word
+after it is written 1594 to 1634 ns after P0, before the slot freed at P81
+reaches the write side (1643.5 ns or later), so an 80-cycle stall drops a
+word at every phase. The stall is worst when it starts just after a word has
+been loaded into the output register and before it is taken: that word and
+the 16 after it fill the 17 places, and the next one can be written before a
+slot freed at the end of a 75-cycle stall reaches the write side. The
+directed run finds every stall of 74 cycles or less safe and a 75-cycle
+stall dropping a word at some phases (R20 in ``runs/``). The interface keeps
+its rule of 15 word times, which gives 70 cycles (1.4 us), 4 cycles inside
+the safe stall.
+
+Over a long interval the read side must take a word every 94.1 ns, 4.7
+sys_clk cycles, so det_ready must be high in at least 21.3% of the cycles.
+The fast grade's allowance is therefore det_ready low for at most 70 sys_clk
+cycles at a time and high in at least 22% of the cycles over any long
+interval. A directed run at 11.764 ns (``make stall-fast``) holds det_ready
+low for 70 to 82 cycles from 189 phases of the word cycle, 0.5 ns apart,
+and compares every word with the case's expected words and the OVERFLOW
+count. It fails when a stall at or under the allowance drops a word.
+
+The shared FIFO and handshake reset (interface section 7.3) asserts within
+four sys_clk edges (80 ns) of STATUS.ch_reset, and the ch internal reset
+lasts at least seven ch_clk periods, 82.35 ns at 11.764 ns. The ch ends of
+the handshakes therefore stay in reset without a gap, with 2.35 ns of margin
+where the released clock leaves 13.3 ns.
+
+11.8 Targets
+------------
+
+The fast grade's targets are given beside the compact derivative's in the
+following table.
+
+=======================================  ===========================  ===========================
+Figure                                   Compact derivative           Fast grade
+=======================================  ===========================  ===========================
+ch_clk                                   75 MHz (13.333 ns)           85 MHz (11.764 ns)
+Throughput                               150 Mb/s or more             170 Mb/s or more
+Longest set_max_delay                    13.333 ns                    11.764 ns
+Die area                                 at most 2,200,000 um2        the same outline
+Starting utilization, aspect             70% or more, 1.3 +- 0.002    the same
+Setup and hold, every corner and mode    0 ns or more                 0 ns or more
+Clock skew                               0.30 ns bound, before        the same
+                                         routing
+Port registers from the mean arrival     0.5 ns at most               0.5 ns at most
+Hold-cell share                          under 8%, no banned cell     the same
+Static IR drop                           3% at most                   3% at most
+Spare cells, reach and pitch             section 10.8                 the same
+det_ready low, at a time                 80 sys_clk cycles at most    70 sys_clk cycles at most
+det_ready high, long interval            18.8% or more (one word in   22% or more
+                                         5.3 cycles)
+Adaptation latency at 13 taps            15 cycles                    15 cycles
+Sign-off                                 SIGNOFF PASS                 SIGNOFF PASS with --release
+=======================================  ===========================  ===========================
+
+The fast grade's own checks are those of the spare base (four-state reset,
+scan shift, utilization, hold-cell share, port-register skew, equivalence
+of the final netlist with the RTL, the view check at every corner and the
+spare check), the top bench from the power-up starts of continuous
+integration at 11.764 ns, the stall run and the latency test.
