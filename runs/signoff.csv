@@ -75,3 +75,18 @@ clarence_rdc_eco,setup_slack_ns,0.760147
 clarence_rdc_eco,synth_cells,28513
 clarence_rdc_eco,timed_endpoints,19414
 clarence_rdc_eco,wire_length_um,1.77386e+06
+clarence_rdc_fast,bench_channel_mbps,170.01
+clarence_rdc_fast,bench_cycles,25020
+clarence_rdc_fast,cell_area_um2,364998
+clarence_rdc_fast,core_area_um2,2.09809e+06
+clarence_rdc_fast,die_area_um2,2.15961e+06
+clarence_rdc_fast,excepted_endpoints,558
+clarence_rdc_fast,exceptions,14
+clarence_rdc_fast,hold_slack_ns,0.100828
+clarence_rdc_fast,max_delays_ns,11.764
+clarence_rdc_fast,period_ns,11.764
+clarence_rdc_fast,power_mw,102.701
+clarence_rdc_fast,setup_slack_ns,0.836054
+clarence_rdc_fast,synth_cells,29278
+clarence_rdc_fast,timed_endpoints,19414
+clarence_rdc_fast,wire_length_um,1.95024e+06
