@@ -15,13 +15,14 @@ Signals are routed on met1 to met4, and the supply grid uses met4 and met5.
 The ports, packets, registers and reset behaviour are specified in the
 interface document (Clarence-RDC interface, ports and registers).
 
-Chip integration receives five builds of the block, which together form
-Release 1.2 (release run R19). The frozen design is built and signed off on
+Chip integration receives six builds of the block, which together form
+Release 1.3 (release run R22). The frozen design is built and signed off on
 the kit as released. The ECO is built on the late kit update, which bans 14
 cells and raises met1 to met3 capacitance by 12%, and is signed off with the
 same limits. Both have the outline above, and their layouts and figures are
 those of Release 1.0's release run R11: R19 rebuilt their final DEFs equal
-byte for byte to those built again from Release 1.0's tree. The ECO moves no
+byte for byte to those built again from Release 1.0's tree, and R22 rebuilt
+them equal to R19's. The ECO moves no
 macro, pin or grid shape, so the outline, pins and supply straps of sections
 2 and 3 hold for both builds. Their netlist, timing and parasitics differ,
 and every figure below names the run it belongs to.
@@ -33,8 +34,9 @@ grid, clock latency, ECC slack, power and views, from its sign-off run R13,
 whose layout R19 rebuilt byte for byte and signed off. The fourth and fifth
 builds share that outline (section 12): the spare base, the released RTL with
 spare cells (R17), and revision 2 of the register map, made on the spare
-base's layout in metal alone (R18). The following table gives the build that
-a chip takes from Release 1.2.
+base's layout in metal alone (R18). The sixth build, the fast speed grade,
+has the same outline, pins and function at ch_clk 85 MHz (section 13, R21).
+The following table gives the build that a chip takes from Release 1.3.
 
 =========================================  ==================  ========================
 Chip                                       Build               Views
@@ -44,9 +46,10 @@ new, on the late kit update                compact derivative  ``make compact-vi
 new, late update, later change in metal    spare base          ``make spare-views``
 on the spare base's base layers, rev. 2    revision 2          ``make rev2-views``
 Release 1.0's outline, late kit update     ECO                 ``make eco-views``
+late kit update, 170 Mb/s (section 13.1)   fast speed grade    ``make fast-views``
 =========================================  ==================  ========================
 
-All five builds ended SIGNOFF PASS with the release bars in R19.
+All six builds ended SIGNOFF PASS with the release bars in R22.
 
 2 Pins
 ======
@@ -664,3 +667,107 @@ The sys_clk tree of the spare base is 0.34 ns later at ss than the compact
 derivative's. The port slacks that the same targets print are not tabulated
 here; the sign-off's slack check and the view check passed on both builds
 (R19).
+
+13 Fast speed grade
+===================
+
+``clarence_rdc_fast`` runs ch_clk at 85 MHz (11.764 ns), for 170 Mb/s. It has
+the released function and register map revision 1 (ID 0xC11D), and the
+compact derivative's outline, pins and met5 grid on the late kit update, so
+sections 11.1 and 11.2 hold for it. It has its own placement, clock trees
+and spare groups, and therefore its own Liberty views and clock latencies.
+Its sign-off run is R21.
+
+13.1 Which chips take it
+------------------------
+
+A chip on the late kit update that reads 170 Mb/s can take the fast grade in
+place of the compact derivative or the spare base, with no change to its
+floorplan, pin connections or register driver, if its demodulator meets the
+stall allowance of the interface (section 9):
+
+- det_ready low for at most 70 sys_clk cycles (1.4 us) at a time, and
+- det_ready high in at least 22% of the sys_clk cycles over any long
+  interval.
+
+The released builds allow 80 cycles, and a demodulator written to that rule
+can drop words on the fast grade, since a stall of 75 cycles can lose a word
+at 85 MHz (R20). The ch_clk source must meet 11.764 ns, and every other
+clock, budget, driver and load is that of the compact derivative. The fast
+grade's spare groups take later changes in metal, as section 12.3 describes
+for the spare base. A chip that needs register map revision 2 at 85 MHz
+needs a metal revision of the fast grade, which is not made.
+
+13.2 Clock latency
+------------------
+
+The latencies are listed in the following table, measured as in section 4.2
+(``make fast-boundary`` on the final layout of R21 with the SPEF of its
+views).
+
+=======  ============  ======================  ======================
+Clock    Corner        Fast grade (R21)        Spare base (R19)
+                       min / mean / max (ns)   min / mean / max (ns)
+=======  ============  ======================  ======================
+ch_clk   ss_100C_1v60  2.542 / 2.739 / 2.857   2.320 / 2.507 / 2.610
+ch_clk   tt_025C_1v80  1.416 / 1.536 / 1.608   1.282 / 1.393 / 1.441
+ch_clk   ff_n40C_1v95  0.944 / 1.029 / 1.072   0.856 / 0.931 / 0.965
+sys_clk  ss_100C_1v60  1.590 / 1.645 / 1.681   2.179 / 2.251 / 2.432
+sys_clk  tt_025C_1v80  0.877 / 0.917 / 0.948   1.214 / 1.246 / 1.309
+sys_clk  ff_n40C_1v95  0.582 / 0.619 / 0.644   0.808 / 0.835 / 0.852
+=======  ============  ======================  ======================
+
+The ch_clk tree is 0.23 ns later at ss than the spare base's, and the
+sys_clk tree 0.61 ns earlier. The six SRAMs' 12 clock pins arrive within the
+registers' spread at every corner (2.558 to 2.819 ns at ss).
+
+13.3 Port timing
+----------------
+
+The port slacks against the budgets of section 11, with the clocks of the
+fast grade, are listed in the following table, from the same run.
+
+=====================  ==============  ==============  ==============
+Ports                  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+                       setup / hold    setup / hold    setup / hold
+=====================  ==============  ==============  ==============
+adc_data inputs        4.397 / 0.491   5.220 / 0.171   5.547 / 0.112
+cmd inputs             5.677 / 0.756   7.667 / 0.299   8.387 / 0.161
+cmd_ready output       8.768 / 1.123   9.546 / 0.569   9.875 / 0.326
+det outputs            9.040 / 0.763   9.677 / 0.400   9.979 / 0.231
+ecc_n inputs           5.906 / 0.449   7.119 / 0.170   7.572 / 0.101
+ecc_s outputs          7.889 / 0.806   8.557 / 0.348   8.877 / 0.185
+=====================  ==============  ==============  ==============
+
+The ADC inputs keep 4.4 ns at ss, although ch_clk is 1.569 ns shorter,
+because their path is a single register behind a short wire. The scan ports
+of the ch_clk chains have a budget of 8 ns in functional mode in place of
+10 ns, where no chain shifts; in shift mode they keep 10 ns.
+
+13.4 Power and IR drop
+----------------------
+
+Power and IR drop are computed as in section 8, on the workload at 85 MHz,
+by the sign-off of R21. The figures are listed in the following table. The
+fast grade takes 10.5% more than the spare base at 75 MHz, of which the
+SRAMs take 54%; the chip's supply and its grid budget (section 3) must allow
+for it.
+
+==============================  ======================  ======================
+Figure                          Fast grade (R21)        Spare base (R17)
+==============================  ======================  ======================
+Power on the workload           102.7 mW                92.9 mW
+SRAMs                           55.6 mW                 53.3 mW
+Static IR drop, worst rail      0.832 mV (0.046%)       0.797 mV (0.044%)
+==============================  ======================  ======================
+
+13.5 Views
+----------
+
+``make fast-views`` writes the fast grade's views into ``build/fast/views``,
+with the files of section 9. The SDC of the views are
+``clarence_rdc_fast_func.sdc`` and ``clarence_rdc_fast_shift.sdc``, which
+source ``clarence_rdc_common.sdc`` and set the crossing and reset bounds to
+11.764 ns. The view check passed at every corner in R21, with the worst port
+difference 0.028 ns at ss (ecc_n_data[21]), within its tolerance of
+0.155 ns.
