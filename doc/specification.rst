@@ -951,7 +951,9 @@ clarence_rdc_fast           late update  1         85 MHz    own, with spare gro
 The fast grade keeps the spare base's floorplan: the die of 1288.92 um x
 1675.52 um, the pins in their compact places, the met5 grid, the macro field
 and its channels, the 167 um datapath strip west of the field, and the spare
-groups on their 140 um grid. The field cannot move sideways. The ECC pins
+groups on their 140 um grid, with groups added wherever a row point would
+lie more than 95 um from one, so that the spare check's 100 um holds
+between its samples (102 groups in R21, against the spare base's 83). The field cannot move sideways. The ECC pins
 stand over x = 682 to 774 um and the ECC channel (677 to 779 um, 101.7 um
 wide) lies under them. The west bank column ends at the channel and the east
 column has about 0.2 um to spare, so a move of the west column east by more

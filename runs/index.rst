@@ -195,3 +195,21 @@ measured in that run.
      - 0 / 0 / 1 / 3 / 3 (the base's)
      - 0
      - 331,698 / 331,490 / 341,215 / 349,916 / 349,916
+   * - `R20 <r20-fast-closure.rst>`_ (fast grade)
+     - 13
+     - placement baseline and two attempts through the clock tree
+     - -0.092 placed (baseline), +0.351 after the tree (attempt 2)
+     -
+     -
+     -
+     -
+     -
+   * - `R21 <r21-fast-signoff.rst>`_ (fast grade)
+     - 13
+     - sign-off pass (record run)
+     - +0.836
+     - 0
+     - +0.101
+     - 31
+     - 0
+     - 364,998
