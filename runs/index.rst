@@ -213,3 +213,12 @@ measured in that run.
      - 31
      - 0
      - 364,998
+   * - `R22 <r22-release.rst>`_ (Release 1.3, all six)
+     - 13
+     - sign-off pass with the release bars
+     - +0.906 / +0.760 / +0.973 / +0.892 / +0.892 / +0.836
+     - 0
+     - +0.136 / +0.127 / +0.090 / +0.097 / +0.101 / +0.101
+     - 0 / 0 / 1 / 3 / 3 (the base's) / 31
+     - 0
+     - 331,698 / 331,490 / 341,215 / 349,916 / 349,916 / 364,998

@@ -10,14 +10,15 @@ words on a valid/ready stream in the 50 MHz sys_clk domain, where a command
 stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
-It has five builds, which together form Release 1.2: the frozen design on
+It has six builds, which together form Release 1.3: the frozen design on
 the kit as released, its ECO on the late kit update, the compact derivative,
 laid out natively on the late kit update in an outline 37% smaller, and in
-that outline a spare base, the released RTL with spare cells, and revision 2
-of the register map, made on the spare base in metal alone.
+that outline a spare base, the released RTL with spare cells, revision 2
+of the register map, made on the spare base in metal alone, and the fast
+speed grade, the released RTL with spare groups at ch_clk 85 MHz (170 Mb/s).
 
-**Release 1.2.** The release run R19 was made from a clean clone of commit
-df10e60 with an empty build folder. All five builds ended SIGNOFF PASS with
+**Release 1.3.** The release run R22 was made from a clean clone of commit
+556efc0 with an empty build folder. All six builds ended SIGNOFF PASS with
 the release bars (`--release`), and their hand-off views agree with the
 sign-off at every corner. What is signed off and what is open is listed
 below. Chip integration starts from the integration notes,
@@ -25,8 +26,8 @@ below. Chip integration starts from the integration notes,
 
 ![Routed layout](runs/r11-layout.png)
 
-The picture shows the routed frozen layout of the release run R11, which R16
-and R19 repeated exactly, with the colours of its layers: met1 red, met2 green, met3
+The picture shows the routed frozen layout of the release run R11, which R16,
+R19 and R22 repeated exactly, with the colours of its layers: met1 red, met2 green, met3
 yellow-green, met4 pink and the met5 supply straps blue, with cell and macro
 outlines grey. The west part holds the datapath, the six SRAMs stand in two
 columns on the east side, and the ECC bus runs north to south in the channel
@@ -37,8 +38,8 @@ are now left out of the drawing.
 
 ![Compact derivative](runs/r13-compact-layout.png)
 
-The second picture shows the routed compact derivative of R13, which R16
-and R19 repeated exactly, in the same colours: the six SRAMs fill the north-east of
+The second picture shows the routed compact derivative of R13, which R16,
+R19 and R22 repeated exactly, in the same colours: the six SRAMs fill the north-east of
 the core, the datapath takes the 167 um strip west of them and the rest of the
 logic the band below, and the ECC bus runs down the channel between the
 columns from its first stage under the top banks to its second in the bottom
@@ -46,11 +47,52 @@ rows.
 
 ![Spare base](runs/r17-spare-layout.png)
 
-The third picture shows the routed spare base of R17, which R19 signed off
+The third picture shows the routed spare base of R17, which R19 and R22 signed off
 with the same figures, and whose cells revision 2 keeps: the white rings mark
 the 83 spare groups, on a 140 um grid over the rows of the core, including
 those of the macro channels. R18's record shows the nets that revision 2
 changed.
+
+![Fast speed grade](runs/r21-fast-layout.png)
+
+The fourth picture shows the routed fast grade of R21, in the same colours
+and floorplan, with its 102 spare groups marked by white rings. The macro
+field, channels, pins and datapath strip stand where the compact derivative
+has them; its netlist, synthesized at the new period, its placement, clock
+trees, spare groups and wiring are its own.
+
+## Release 1.3
+
+Release 1.3 is the tree of commit 556efc0. The release run R22
+(`runs/r22-release.rst`) cloned it beside the project folder into a fresh
+folder with an empty build folder and ran `make signoff
+SIGNOFF_FLAGS=--release`, which builds and signs off the six builds in three
+chains side by side with the project's own checks, and then the views, view
+checks and boundary measurements of each build. Every target ended
+with exit status 0, in 2 h 30 min. The six builds are:
+
+| Build | Kit | Register map | ch_clk | Verdict in R22 | Views |
+|---|---|---|---|---|---|
+| `clarence_rdc`, frozen design | as released | revision 1 | 75 MHz | SIGNOFF PASS, release bars | `make views` |
+| `clarence_rdc_eco`, ECO in Release 1.0's outline | late update | revision 1 | 75 MHz | SIGNOFF PASS, release bars | `make eco-views` |
+| `clarence_rdc_compact`, compact derivative | late update | revision 1 | 75 MHz | SIGNOFF PASS, release bars | `make compact-views` |
+| `clarence_rdc_compact_spare`, spare base | late update | revision 1 | 75 MHz | SIGNOFF PASS, release bars | `make spare-views` |
+| `clarence_rdc_compact_rev2`, revision 2 on the spare base | late update | revision 2 | 75 MHz | SIGNOFF PASS, release bars | `make rev2-views` |
+| `clarence_rdc_fast`, fast speed grade | late update | revision 1 | 85 MHz | SIGNOFF PASS, release bars | `make fast-views` |
+
+Release 1.3 differs from Release 1.2 (commit df10e60, run R19) by the fast
+speed grade: its design file, constraints, flow configuration and hooks,
+sign-off configuration with the locked limits, the stall run and the
+specification, interface, design review and integration notes sections that
+plan and describe it. The RTL, bench, constraints and flow inputs of the
+five released builds are unchanged. R22 rebuilt the final DEFs of all five equal
+byte for byte to R19's, by the sha256 hashes that R19 recorded, and the fast
+grade's equal to that of its record run R21. The shared files that the fast
+grade changed are the make file (the fast targets, and the six sign-offs in
+three chains side by side), the constraint check (it reads the crossing
+bound back), the view check (it leaves paths that end at antenna diodes out
+of the flat figures) and the power-up starts (they take a design file and a
+period); the released builds' view checks gave R19's figures with them.
 
 ## Release 1.2
 
@@ -122,44 +164,48 @@ documents, none of which the sign-off or the views read.
 
 ## Signed off
 
-All five builds ended SIGNOFF PASS with the release bars in R19, in modes
+All six builds ended SIGNOFF PASS with the release bars in R22, in modes
 func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
 
-- the frozen design: `SIGNOFF PASS clarence_rdc: 29 passed; not applicable:
-  lock, frozen, rebuilt, levels, faults`, with the die-area goal met; its own
-  checks (four-state reset, scan shift, utilization, hold-cell share,
+- the frozen design: `SIGNOFF PASS clarence_rdc: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met; its
+  own checks (four-state reset, scan shift, utilization, hold-cell share,
   port-register skew, view check) passed;
-- the ECO: `SIGNOFF PASS clarence_rdc_eco: 30 passed; not applicable: lock,
-  rebuilt, levels, faults`; its own checks (ECO conditions, hold-cell share,
-  equivalence with the RTL, four-state reset, scan shift, view check)
+- the ECO: `SIGNOFF PASS clarence_rdc_eco: 31 passed; not applicable:
+  rebuilt, levels, faults`; its own checks (ECO conditions, hold-cell
+  share, equivalence with the RTL, four-state reset, scan shift, view check)
   passed;
-- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 29 passed; not
-  applicable: lock, frozen, rebuilt, levels, faults`, with the die-area goal
-  met (2,159,611 um2, at most 2,200,000); its own checks (four-state reset,
-  scan shift, utilization, hold-cell share, port-register skew, equivalence
-  of the final netlist with the RTL, view check) passed;
-- the spare base: `SIGNOFF PASS clarence_rdc_compact_spare: 29 passed; not
-  applicable: lock, frozen, rebuilt, levels, faults`, with the die-area goal
-  met; its own checks (those of the derivative and the spare check) passed;
-- revision 2: `SIGNOFF PASS clarence_rdc_compact_rev2: 30 passed; not
-  applicable: lock, rebuilt, levels, faults`, with the frozen check's figures 0 cells added,
-  removed, resized or moved and 69 nets rerouted; its own checks (hold-cell
-  share before and after the change, equivalence of the final netlist with
-  the revision-2 RTL, four-state reset, scan shift, port-register skew, the
-  spare check with the spares it took, the supply grid against the base,
-  view check, and the top bench of revision 2 from the power-up starts of
-  CI) passed.
+- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met
+  (2,159,611 um2, at most 2,200,000); its own checks (four-state reset, scan
+  shift, utilization, hold-cell share, port-register skew, equivalence of
+  the final netlist with the RTL, view check) passed;
+- the spare base: `SIGNOFF PASS clarence_rdc_compact_spare: 30 passed;
+  not applicable: frozen, rebuilt, levels, faults`, with the die-area goal met; its own
+  checks (those of the derivative and the spare check) passed;
+- revision 2: `SIGNOFF PASS clarence_rdc_compact_rev2: 31 passed; not
+  applicable: rebuilt, levels, faults`, with the frozen check's figures 0 cells
+  added, removed, resized or moved and 69 nets rerouted; its own checks
+  (hold-cell share before and after the change, equivalence of the final
+  netlist with the revision-2 RTL, four-state reset, scan shift,
+  port-register skew, the spare check with the spares it took, the supply
+  grid against the base, view check, and the top bench of revision 2 from
+  the power-up starts of CI) passed;
+- the fast grade: `SIGNOFF PASS clarence_rdc_fast: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults`, with both goals met (170.01 Mb/s, at
+  least 170; the compact die); its own checks (those of the spare base, the
+  top bench at 11.764 ns from the power-up starts of CI, and the latency
+  test) passed.
 
-The release clone stood outside the project folder, where the sign-off finds
-no locked limits to compare, so its lock check was not applicable. The
-locked files of the same commit passed `signoff run --only lock` for all
-five configurations in a second clone beside the project, and `signoff lock`
-passes in the project folder. No item is on a pending list. The record check
-compared each build's main figures with `runs/signoff.csv` and passed; the
-file was not renewed, since the two new levels' rows were written by R17 and
-R18 and no figure moved. The top bench passes from 50 random power-up starts
-on the RTL (600 runs) and from the starts that had failed on each netlist
-(R15); `make ci` runs it from those starts, on the RTL of both revisions.
+The release clone stood beside the project folder, so the lock check of
+each sign-off compared the locked limits. No item is on a pending list. The
+record check compared each build's main figures with `runs/signoff.csv` and
+passed. The file's rows of the five released builds are those of R11, R13,
+R17 and R18, and the fast grade's were written by its record run R21, since
+the sign-off refuses `--record` together with `--release`. The top bench
+passes from 50 random power-up starts on the RTL (600 runs) and from the
+starts that had failed on each netlist (R15); `make ci` runs it from those
+starts, on the RTL of both revisions and at 11.764 ns.
 
 ## Compact derivative
 
@@ -218,14 +264,52 @@ The sign-off refuses `--record` together with `--release`, so the two new
 levels' rows of `runs/signoff.csv` were written by the runs R17 and R18,
 before the release run R19 compared every build's figures with them.
 
+## Fast speed grade
+
+Specification section 11 plans `clarence_rdc_fast`, the released function at
+ch_clk 85 MHz (11.764 ns) for 170 Mb/s, in the compact outline with the
+compact derivative's pins and met5 grid and with spare groups, on the late
+kit update. It has its own design file (`design_fast.json`, every bench run
+at `+period_ns=11.764`), constraints (`constraints/clarence_rdc_fast_*.sdc`,
+whose crossing and reset bounds follow the 11.764 ns period; the released
+builds keep 13.333 ns), flow configuration (`flow/fast.mk`), build folder
+(`build/fast`), sign-off configuration (`signoff/clarence_rdc_fast.toml`)
+and targets `fast-*`. The released RTL met the period without change (`make
+fast-rtl` fails if the design file names other RTL files than the released
+design's). R20 gives the path-class baseline at placement and the attempts
+that closed it: SRAM clock pins balanced after the tree, and the ch_clk scan
+ports' budget in functional mode. R21 gives the layout fixes that the whole
+sign-off asked for (reasons on every bound, spare reach, the met3 and met4
+minimum enclosed area in the platform copy) and its whole sign-off with
+`--record`: `SIGNOFF PASS clarence_rdc_fast: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record`; with the release bars in R22 it ended
+SIGNOFF PASS with 30 passed, the lock check included.
+
+The fast grade allows det_ready low for at most 70 sys_clk cycles at a time
+and high in at least 22% of the cycles (interface section 9, design review
+F1). The directed stall run (`make stall-fast`, R20) held det_ready low for
+70 to 82 cycles from 189 phases of the word cycle at 11.764 ns: stalls of up
+to 74 cycles lose no word, and 75 cycles lose one at 7 phases. `make
+stall-fast-bad` claims 80 cycles safe and passes only when the run fails.
+
 ## Open items
 
+- The fast grade's first global routing leaves 31 gcell edges one track
+  over the reserve (1 on the compact derivative, 3 on the spare base), with
+  its tightest area at the west edge near (83, 676) um; 7 remain after the
+  repair steps, and detailed routing ends without a violation (R21).
+- The fast grade's stall allowance (70 cycles low, 22% high) rests on the
+  directed stall run, which runs the RTL only and does not exercise the 22%
+  rule (R20). A demodulator written to the released 80-cycle rule can lose
+  words on the fast grade.
+- No metal revision of the fast grade is made, so register map revision 2
+  is not offered at 85 MHz.
 - The overflow_status run never sets the upper bits of OVERFLOW alone, so
   the nor4 cells on bits 4 to 15 of the change are covered by the equivalence
   proofs and not by simulation (design review section 6, R4).
 - The spare base's global routing leaves three gcell edges one or two tracks
   over the reserve, in the south band under the ECC channel; detailed routing
-  ends without a violation (R17, R19). The compact derivative has one such
+  ends without a violation (R17, R19, R22). The compact derivative has one such
   edge.
 - The top bench reads each case's key values with `atoi()`, which the
   project's simulator reads without a sign, so in that simulator every run
@@ -237,11 +321,12 @@ before the release run R19 compared every build's figures with them.
   power-up runs use the sign-off's simulator.
 - The compact derivative's global routing leaves one gcell edge one track
   over the reserve; detailed routing finishes without a violation and the
-  sign-off DRC is clean (R12, R13, R16, R19).
+  sign-off DRC is clean (R12, R13, R16, R19, R22).
 - The compact derivative's hold slack at ff is +0.090 ns, and +0.088 ns on
-  the ECC inputs, whose short wires no longer delay them (R13, R16, R19).
-- Mutants 8 and 21 survive (R11, R15, R16 and R19 on the same RTL, and R18
-  and R19 on the revision-2 RTL). No input
+  the ECC inputs, whose short wires no longer delay them (R13, R16, R19,
+  R22).
+- Mutants 8 and 21 survive (R11, R15, R16, R19 and R22 on the same RTL, R18,
+  R19 and R22 on the revision-2 RTL, and R21 and R22 at 11.764 ns). No input
   sequence shows either at a port:
   mutant 8 loads the STEP register half a cycle early, before anything reads
   it, and mutant 21 removes a reset from a register that every reset in mode
@@ -265,34 +350,36 @@ before the release run R19 compared every build's figures with them.
 ## Targets and results
 
 The following table compares the targets with the measured results of
-Release 1.2's release run R19 (records in `runs/`). The frozen design's and
-the ECO's figures equal R11's, the derivative's R13's, the spare base's
-R17's and revision 2's R18's, since the layouts and reports are the same.
+Release 1.3's release run R22 on commit 556efc0 (records in `runs/`). The
+frozen design's and the ECO's figures equal R11's, the derivative's R13's,
+the spare base's R17's, revision 2's R18's and the fast grade's R21's, since
+the layouts are the same byte for byte and the sign-off figures equal. Rows
+that rest on the project's own runs name them.
 
-| Item | Target | Frozen / ECO (R19) | Compact (R19) | Spare (R19) | Rev 2 (R19) |
-|---|---|---|---|---|---|
-| ch_clk | 75 MHz, 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns | +0.892 ns | +0.892 ns |
-| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above | included above | included above |
-| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns | +8.604 ns | +8.584 ns |
-| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns | +0.097 ns | +0.101 ns |
-| Throughput | 150 Mb/s | 150.004 Mb/s (workload run) | 150.004 Mb/s | 150.004 Mb/s | 150.004 Mb/s |
-| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed | 28,257, 33,322 placed with 1,411 spare and tie cells | the spare base's cells; 28,866 in the resynthesized reference |
-| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed | the compact outline, 70.80% planned, 71.96% routed | the spare base's |
-| Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only | met1 to met4 only | met1 to met4 only; the change draws on mcon and met1 to met4 with their vias |
-| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change |
-| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps | 0.278 ns, 115 ps | 0.278 ns, 115 ps |
-| Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.16% (1,328), 141.5 um, every logic cell within 99.6 um of a group | 29 of them used by the change |
-| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL | the same RTL | datapath unchanged |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack |
-| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass |
-| Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% (revision-2 RTL and bench) |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same | the same | 93.3%, 100% on the revision-2 RTL |
-| Gate-level bench | every run, three random starts and all ones | pass | pass | pass | pass, revision-2 bench |
-| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL | the same RTL | 72 of 72 from the six CI starts (R18, R19) |
-| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized | 0, none synthesized | 0 |
-| ECO changes | at most 3% beyond the banned; revision 2: no cell added, removed, resized or moved | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO | not an ECO | 0 added, removed, resized or moved; 69 nets rerouted |
-| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss | 0.055 ns at ss | 0.055 ns at ss |
+| Item | Target | Frozen / ECO (R22) | Compact (R22) | Spare (R22) | Rev 2 (R22) | Fast (R22, R21) |
+|---|---|---|---|---|---|---|
+| ch_clk | 75 MHz (fast grade 85 MHz), 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns | +0.892 ns | +0.892 ns | 85 MHz (11.764 ns): +0.836 ns |
+| sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above | included above | included above | included above |
+| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns | +8.604 ns | +8.584 ns | +7.025 ns |
+| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns | +0.097 ns | +0.101 ns | +0.101 ns |
+| Throughput | 150 Mb/s (fast grade 170 Mb/s) | 150.004 Mb/s (workload run) | 150.004 Mb/s | 150.004 Mb/s | 150.004 Mb/s | 170.01 Mb/s (target 170) |
+| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed | 28,257, 33,322 placed with 1,411 spare and tie cells | the spare base's cells; 28,866 in the resynthesized reference | 29,278, 34,903 placed with 1,734 spare and tie cells |
+| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact and fast: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed | the compact outline, 70.80% planned, 71.96% routed | the spare base's | the compact outline, 71.21% planned, 72.68% routed |
+| Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only | met1 to met4 only | met1 to met4 only; the change draws on mcon and met1 to met4 with their vias | met1 to met4 only |
+| Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.046% (0.832 mV) |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change | +0.101 ns |
+| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps | 0.278 ns, 115 ps | 0.278 ns, 115 ps | 0.314 ns, 112 ps |
+| Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.16% (1,328), 141.5 um, every logic cell within 99.6 um of a group | 29 of them used by the change | 4.92% (1,632), 141.5 um, every logic cell within 96.0 um of a group |
+| Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL | the same RTL | datapath unchanged | 15 cycles at 13 taps, latency test |
+| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack | one cycle, +1.142 ns routed |
+| DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass |
+| Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% (revision-2 RTL and bench) | 98.0%, 96.3% at 11.764 ns |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same | the same | 93.3%, 100% on the revision-2 RTL | 93.3%, 100% at 11.764 ns |
+| Gate-level bench | every run, three random starts and all ones | pass | pass | pass | pass, revision-2 bench | pass at 11.764 ns |
+| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL | the same RTL | 72 of 72 from the six CI starts (R18, R19, R22) | 72 of 72 from the six CI starts at 11.764 ns (R21, R22) |
+| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized | 0, none synthesized | 0 | 0, none synthesized |
+| ECO changes | at most 3% beyond the banned; revision 2: no cell added, removed, resized or moved | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO | not an ECO | 0 added, removed, resized or moved; 69 nets rerouted | not an ECO |
+| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss | 0.055 ns at ss | 0.055 ns at ss | 0.028 ns at ss |
 
 RTL freeze: the RTL was frozen at commit 21d3cd7 and again, after the two
 fixes of design review section 2, at commit ca20d60. The closure tests of
@@ -316,23 +403,31 @@ cases of the design reviews, the check of the generated cases against the
 reference model (`make model-check`), the compact derivative through
 placement with its floorplan checks (macro field, channels, pins, supplies,
 scan), the spare base through placement with its floorplan and spare
-checks, the top bench on the RTL from the random power-up starts that failed
-before the bench waited for the power-on reset (`make powerup-ci`), and
-revision 2's patches applied to copies with the runs of its bench that read
-ID and STATUS and each bench on the other revision's RTL (`make rev2-ci`).
-CI leaves out routing, the whole sign-off, the views and the project's
-layout checks of all five levels, which `make signoff` runs. A rehearsal of
-CI from a clean clone of commit 3b5c657, with an empty home folder and the
-release run R19 beside it, ended with exit status 0 in 19 min 25 s (one of
-commit 5008058, beside R18's sign-off, in 21 min 33 s).
+checks, the fast grade through placement with its floorplan, spare and
+constraint checks (the crossing bound read back at 11.764 ns), the check
+that the fast grade's design file names the released RTL (`make fast-rtl`,
+which stands in for its proof against the released RTL while no unit
+differs), the top bench on the RTL from the random power-up starts that
+failed before the bench waited for the power-on reset (`make powerup-ci`, at
+13.333 ns) and the same starts at 11.764 ns on the fast grade's design file
+(`make powerup-fast`), both stall runs of the fast grade (`make stall-fast`
+and `make stall-fast-bad`), and revision 2's patches applied to copies with
+the runs of its bench that read ID and STATUS and each bench on the other
+revision's RTL (`make rev2-ci`). The bench runs go side by side with the
+flow. CI leaves out routing, the whole sign-off, the views and the project's
+layout checks of all six levels, which `make signoff` runs. A rehearsal of
+CI from a clean clone of commit 13b1a16, with an empty home folder and
+environment and the fast grade's record run R21 beside it, ended with exit
+status 0 in 21 min 3 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
-utilization, hold-cell share, port-register skew, view check), and then the
-ECO and its sign-off and checks (`make eco-signoff`), and then the compact
-derivative and its sign-off and checks (`make compact-signoff`, which adds the
-equivalence of its final netlist with the RTL). `SIGNOFF_FLAGS` passes
-options such as `--record` or `--release` to the three sign-off runs. The
+utilization, hold-cell share, port-register skew, view check), and after it
+the ECO and its sign-off and checks (`make eco-signoff`); beside them it
+builds the compact derivative with its sign-off and checks (`make
+compact-signoff`, which adds the equivalence of its final netlist with the
+RTL). `SIGNOFF_FLAGS` passes
+options such as `--record` or `--release` to all six sign-off runs. The
 derivative's other targets carry the prefix `compact-` (`compact` for its
 layout, `compact-views`, `compact-view-check`, `compact-boundary`,
 `compact-timing` and the like), and its results stand in `build/compact`. `make views`
@@ -346,17 +441,26 @@ every run of the top bench on the RTL from random power-up starts 1 to 50,
 and `make powerup-faults` checks that the bench catches two det port faults
 put into copies of the RTL (`tests/cases/faults`).
 
-`make signoff` then signs off the spare base (`make spare-signoff`, which
-adds the spare check) and revision 2 (`make rev2-signoff`, which adds its
+`make signoff` also signs off the spare base (`make spare-signoff`, which
+adds the spare check), revision 2 (`make rev2-signoff`, which adds its
 hold-cell share before and after the change, the equivalence of its final
 netlist with the revision-2 RTL, four-state reset, scan shift, port-register
 skew, the spare check with the spares it took, the supply-grid comparison
-with the base, its view check and its power-up starts). `NEW_LEVEL_FLAGS`
-passes options such as `--record` to those two alone. `make rev2-cross`
-runs each bench on the other revision, `make rev2-layers` lists the GDS
-layers that revision 2 changes, `make rev2-picture` draws the nets that it
-changed (R18), and `make spare-group-table` writes the table of spare
-groups.
+with the base, its view check and its power-up starts) and the fast grade
+(`make fast-signoff`, which adds to the spare base's checks the top bench at
+11.764 ns from the power-up starts of CI and the latency test). It runs the
+six builds in three chains side by side, each logged in
+`build/signoff_logs`: the frozen design and then the ECO, the compact
+derivative and then the fast grade, the spare base and then revision 2.
+`NEW_LEVEL_FLAGS` passes options such as `--record` to the spare base,
+revision 2 and the fast grade alone. `make rev2-cross` runs each bench on
+the other revision, `make rev2-layers` lists the GDS layers that revision 2
+changes, `make rev2-picture` draws the nets that it changed (R18), and `make
+spare-group-table` writes the table of spare groups. The fast grade's
+targets carry the prefix `fast-` (`fast` for its layout, `fast-views`,
+`fast-view-check`, `fast-boundary`, `fast-path-classes`,
+`fast-layout-picture` and the like), and its results stand in `build/fast`;
+`make stall-fast` runs the stall sweep of R20.
 
 The build needs these installed tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
