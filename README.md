@@ -416,9 +416,9 @@ the runs of its bench that read ID and STATUS and each bench on the other
 revision's RTL (`make rev2-ci`). The bench runs go side by side with the
 flow. CI leaves out routing, the whole sign-off, the views and the project's
 layout checks of all six levels, which `make signoff` runs. A rehearsal of
-CI from a clean clone of commit 13b1a16, with an empty home folder and
-environment and the fast grade's record run R21 beside it, ended with exit
-status 0 in 21 min 3 s.
+CI from a clean clone of commit b1ddf97, with an empty home folder and
+environment, ended with exit status 0 in 16 min 37 s (one of commit
+13b1a16, with the fast grade's record run R21 beside it, in 21 min 3 s).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
