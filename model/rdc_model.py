@@ -92,6 +92,7 @@ class Settings:
     # for the model studies, not in the hardware
     lms_sign: int = -1
     early_depth: int = 1
+    symmetric_step: bool = True
 
     @property
     def main_tap(self):
@@ -342,6 +343,13 @@ class Datapath:
                 scaled = shift_toward_zero(error, 3 + settings.lms_mu)
                 for i in range(settings.num_taps):
                     step[i] += scaled * shift_toward_zero(self.sample(n + main - i), 4)
+            # Taps at equal distance from the main tap take the mean of their
+            # two steps, so the equalizer stays centred on the main tap.
+            if settings.symmetric_step:
+                for distance in range(1, main + 1):
+                    total = step[main - distance] + step[main + distance]
+                    step[main - distance] = shift_toward_zero(total, 1)
+                    step[main + distance] = shift_toward_zero(total, 1)
             self.coefficients = [saturate(c + settings.lms_sign * s, 12)
                                  for c, s in zip(self.coefficients, step)]
         self.updates[k] = list(self.coefficients)
