@@ -297,6 +297,7 @@ module clarence_rdc #(
     rdc_packer u_packer (
         .clk         (ch_clk),
         .rst_n       (ch_int_rst_n),
+        .out_rst_n   (fifo_ch_rst_n),
         .final_valid (final_valid),
         .final_bits  (final_bits),
         .word_valid  (word_valid),

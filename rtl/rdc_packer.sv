@@ -5,6 +5,7 @@
 module rdc_packer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        out_rst_n,
     input  logic        final_valid,
     input  logic [1:0]  final_bits,
     output logic        word_valid,
@@ -24,15 +25,29 @@ module rdc_packer (
         end
     end
 
+    logic word_done;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_count <= 3'd0;
-            word_valid <= 1'b0;
+            word_done  <= 1'b0;
         end else begin
             if (final_valid) begin
                 pair_count <= pair_count + 3'd1;
             end
-            word_valid <= final_valid & last_pair;
+            word_done <= final_valid & last_pair;
+        end
+    end
+
+    // The FIFO write side must see word_valid change only at clock edges.
+    // A ch reset clears word_done between edges, so word_valid takes it
+    // one edge later, under the write side's own reset, and settles there.
+    // The word under a word_valid that was set is then complete.
+    always_ff @(posedge clk or negedge out_rst_n) begin
+        if (!out_rst_n) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= word_done;
         end
     end
 

@@ -172,4 +172,4 @@ reason = "sys_rst_n is asserted and released through its 2-flop synchronizer"
 scheme = "reset"
 from   = ["u_reset_ctrl.u_ch_reset_sync.chain[7]", "u_reset_ctrl.xfer_held_n"]
 modes  = ["func"]
-reason = "the ch internal reset reaches sys only through the reset status synchronizer, and the shared FIFO and handshake reset, a sys_clk register, reaches ch only through the ch reset synchronizers of the FIFO write side and the handshakes"
+reason = "the ch internal reset reaches the FIFO write side only through the packer's output register, which the write side's own reset clears, so the write input changes only at ch_clk edges. It reaches sys only through the reset status synchronizer and, as the cleared acknowledge toggles, the handshakes' synchronizers. The shared FIFO and handshake reset, a sys_clk register, reaches ch only through the ch reset synchronizers of the FIFO write side and the handshakes"
