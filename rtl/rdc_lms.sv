@@ -117,11 +117,10 @@ module rdc_lms #(
     assign selected1 = (early_level1 < 4'd9) ? errors1[early_level1] : 8'sd0;
 
     // Taps at equal distance from the main tap share one step, the mean of
-    // their two gradients, so the equalizer stays symmetric about the main
-    // tap and cannot slide to a response one sample off. Each product
-    // therefore takes the sum of the two samples of its tap pair.
-    logic signed [12:0] gradient0 [MAIN_TAP + 1];
-    logic signed [12:0] gradient1 [MAIN_TAP + 1];
+    // their two steps, so the equalizer stays symmetric about the main tap
+    // and cannot slide to a response one sample off.
+    logic signed [10:0] gradient0 [NUM_TAPS];
+    logic signed [10:0] gradient1 [NUM_TAPS];
     logic               update_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,18 +131,10 @@ module rdc_lms #(
         end
     end
 
-    function automatic logic signed [4:0] pair_sum(input int offset, input int distance);
-        logic signed [4:0] late;
-        logic signed [4:0] early;
-        late  = 5'(window_sample(offset + distance));
-        early = 5'(window_sample(offset - distance));
-        return (distance == 0) ? late : late + early;
-    endfunction
-
     always_ff @(posedge clk) begin
-        for (int distance = 0; distance <= MAIN_TAP; distance++) begin
-            gradient0[distance] <= 13'(selected0) * 13'(pair_sum(0, distance));
-            gradient1[distance] <= 13'(selected1) * 13'(pair_sum(1, distance));
+        for (int tap = 0; tap < NUM_TAPS; tap++) begin
+            gradient0[tap] <= 11'(selected0) * 11'(window_sample(MAIN_TAP - tap));
+            gradient1[tap] <= 11'(selected1) * 11'(window_sample(MAIN_TAP + 1 - tap));
         end
     end
 
@@ -151,14 +142,12 @@ module rdc_lms #(
     // Coefficient registers
     // ------------------------------------------------------------------------
 
-    // A shared step is halved toward zero, as the reference model does
-    function automatic logic [11:0] adapted(input logic [11:0] coefficient, input logic signed [12:0] term0,
-                                            input logic signed [12:0] term1, input logic shared);
-        logic signed [13:0] step;
+    // The shared step is halved toward zero, as the reference model does
+    function automatic logic [11:0] adapted(input logic [11:0] coefficient, input logic signed [13:0] step,
+                                            input logic shared);
         logic signed [13:0] halved;
         logic signed [15:0] total;
         logic        [11:0] result;
-        step   = 14'(term0) + 14'(term1);
         halved = (step + $signed({13'd0, step[13]})) >>> 1;
         total  = 16'($signed(coefficient)) - 16'(shared ? halved : step);
         result = total[11:0];
@@ -170,6 +159,16 @@ module rdc_lms #(
         end
         return result;
     endfunction
+
+    logic signed [13:0] pair_steps [MAIN_TAP + 1];
+
+    always_comb begin
+        pair_steps[0] = 14'(gradient0[MAIN_TAP]) + 14'(gradient1[MAIN_TAP]);
+        for (int distance = 1; distance <= MAIN_TAP; distance++) begin
+            pair_steps[distance] = 14'(gradient0[MAIN_TAP - distance]) + 14'(gradient1[MAIN_TAP - distance])
+                                 + 14'(gradient0[MAIN_TAP + distance]) + 14'(gradient1[MAIN_TAP + distance]);
+        end
+    end
 
     logic adapt;
 
@@ -202,7 +201,7 @@ module rdc_lms #(
                 end else if (host_write) begin
                     value <= coef_wr_data;
                 end else begin
-                    value <= adapted(value, gradient0[DISTANCE], gradient1[DISTANCE], DISTANCE != 0);
+                    value <= adapted(value, pair_steps[DISTANCE], DISTANCE != 0);
                 end
             end
 
