@@ -21,7 +21,7 @@ for module in $sources; do
 done
 
 failed=0
-for bench in ${*:-control_fifo_tb control_cmd_tb control_ecc_tb control_overflow_tb control_held_tb}; do
+for bench in ${*:-control_fifo_tb control_cmd_tb control_ecc_tb control_overflow_tb control_held_tb control_reset_tb}; do
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
         -DFUNCTIONAL -DUNIT_DELAY= \
         --top-module "$bench" --Mdir "$build/$bench" \
