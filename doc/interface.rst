@@ -107,21 +107,21 @@ it changes nothing at the ch side when the host has written none of them.
 -----------
 
 The final decisions of pair k, whose pair is registered in the ADC input
-register at edge k + 1, reach the word packer at edge k + D_final. The word is
-written into the FIFO at the ch_clk edge after its
-16th bit is packed. It is then seen by the read side through the write-pointer
-synchronizer and can be placed on det_data at the third or fourth rising edge
-of sys_clk after the write, if the output register is free and no response is
-waiting. The latency figures of the detected-word path are listed in the
-following table.
+register at edge k + 1, reach the word packer at edge k + D_final. A word is
+written into the FIFO 3 ch_clk edges after the final decisions of its last
+pair, at edge k + D_final + 3 when pair k is its last. It is then seen by the
+read side through the write-pointer synchronizer and can be placed on det_data
+at the third or fourth rising edge of sys_clk after the write, if the output
+register is free and no response is waiting. The latency figures of the
+detected-word path are listed in the following table.
 
-================================  ===========================================
+================================  ===============================================================
 Figure                            Value
-================================  ===========================================
+================================  ===============================================================
 D_final                           270 ch_clk cycles, 271 at NUM_TAPS = 11, 13
-Packer to FIFO write              1 ch_clk edge after the 16th bit
+Packer to FIFO write              3 ch_clk edges after the final decisions of the word's last pair
 FIFO write to det_valid high      3 to 4 sys_clk edges (no back-pressure)
-================================  ===========================================
+================================  ===============================================================
 
 3.3 FIFO and overflow
 ---------------------
@@ -132,14 +132,25 @@ every sys_clk cycle, so the FIFO stays nearly empty while det_ready is high.
 
 The detector never stalls. When a word is completed while the FIFO is full, that
 newest word is dropped and the OVERFLOW register counts it. Every word that is
-not delivered is counted exactly once, and the delivered words keep their
-order. The write side sees the read pointer through a two-flop synchronizer, so
-a slot freed by the read side becomes usable 2 to 3 ch_clk cycles later. With
-the output register, the block holds up to 17 words, so det_ready can be low
-for 15 word times (1.6 us, 80 sys_clk cycles) without a drop.
+dropped at a full FIFO is counted exactly once, apart from the case at a ch
+reset given below, and the delivered words keep their order. The write side
+sees the read pointer through a two-flop synchronizer, so a slot freed by the
+read side becomes usable 2 to 3 ch_clk cycles later. With the output register,
+the block holds up to 17 words, so det_ready can be low for 15 word times (1.6
+us, 80 sys_clk cycles) without a drop.
 
-Words completed while the FIFO is held in reset (section 7) are discarded and
-are not counted.
+Words that a reset discards are not counted. These are the words in the FIFO
+when it is emptied, those completed while its write side is held in reset, and
+those whose pairs are still in the datapath or being collected by the packer
+when a ch reset asserts (section 7). A word that the packer has completed is
+never written in part. With W its FIFO write edge (k + D_final + 3), the word
+is written at W if ch_rst_n asserts after edge W - 1, and it is discarded if
+ch_rst_n asserts before edge W - 1. Either can happen when ch_rst_n asserts
+within a flip-flop's setup and hold window of edge W - 1, with its
+clear-to-output delay added. If the FIFO is full at W, the word is dropped
+there instead. A drop at W after ch_rst_n has asserted is counted only when it
+reaches the sys side before the FIFO read side is reset. That depends on the
+phase of sys_clk, so OVERFLOW can miss such a drop.
 
 4 Output stream and arbiter
 ===========================
@@ -198,7 +209,8 @@ After the last word of a packet is taken, cmd_ready is low from that edge until
 the edge at which the command's response is placed in the response register.
 The response register holds one response, so a command whose response cannot be
 placed (because the previous response still waits for det_ready) keeps cmd_ready
-low until the previous response's word 1 has been taken.
+low until the previous response's word 1 has been loaded into the output
+register.
 
 5.2 Response packets
 --------------------
@@ -245,9 +257,12 @@ Registers of the ch domain (coefficients, reference levels and slicer offsets)
 are reached through two handshakes, the configuration transfer for writes and
 the read-back for reads. A command that needs the ch domain executes only when
 STATUS.ch_reset is 0 and the held register set has been sent to the ch side
-since the last reset (STATUS.config_synced is 1). It waits for that condition,
-and it completes with status 4 as soon as STATUS.ch_reset reads 1, including when
-the ch domain enters reset while the command waits for its handshake. A
+since the last reset (STATUS.config_synced is 1). It waits for that condition.
+If its last word is taken while STATUS.ch_reset reads 1, it completes with
+status 4 at once. If STATUS.ch_reset becomes 1 while it waits, for the
+condition or for its handshake, it completes with status 4, its response placed
+two sys_clk edges after STATUS.ch_reset becomes 1, when the response register
+is free. A
 coefficient or reference-level write that has been applied before the ch reset
 may still answer with status 0, and the reset then overwrites the value.
 
@@ -257,15 +272,18 @@ response register is still occupied.
 
 If ch_clk stops while ch_rst_n is high, no handshake can answer. A command that
 has waited 256 sys_clk cycles for the ch side (for the held set, a free
-handshake or an answer) then ends with status 5 and read data 0. The request
-of its handshake stays posted with its data, so a WRITE that ended so still
-takes effect if ch_clk starts again, and STATUS.config_synced stays 0 until the
-handshake answers. Until then, a command that needs the ch domain ends with
-status 5 at once, and so does a held register WRITE that finds the
-configuration transfer busy. Commands on sys registers and READs of held
-registers are not affected. A ch reset or a sys reset clears the posted
-request. A ch reset takes precedence, so a waiting command ends with status 4
-once STATUS.ch_reset reads 1.
+handshake or an answer) then ends with status 5 and read data 0. Its response
+is placed at the 258th sys_clk edge after the edge that takes its last word.
+The request of its handshake stays posted with its data, so a WRITE that ended
+so still takes effect if ch_clk starts again, and STATUS.config_synced stays 0
+until the configuration transfer answers. Until the posted request is
+answered, a command that needs the ch domain ends with status 5 at once, and so
+does a held register WRITE that finds the configuration transfer busy. The
+response of a command that ends with status 5 at once is placed at the third
+edge. Both response times hold when the response register is free. Commands on
+sys registers and READs of held registers are not affected. A ch reset or a sys
+reset clears the posted request. A ch reset takes precedence, so a waiting
+command ends with status 4 once STATUS.ch_reset reads 1.
 
 6 Registers
 ===========
@@ -324,9 +342,13 @@ STATUS (0x04, RO)    bit 3 reads 0                bit 3 ``overflow`` reads 1 whi
 STATUS.ch_reset is 1 while the sys side sees the ch domain in reset, and
 STATUS.config_synced is 1 when the ch side holds the current held register set
 and no transfer is in flight. config_synced is always 0 while ch_reset is 1.
-STATUS.ch_stalled is 1 from a status 5 response until the handshake that timed
-out answers or a reset clears it, which is while ch commands end with status 5
-at once (section 5.3).
+A read-back that waits does not clear it. STATUS.ch_stalled is 1 from a status
+5 response until the handshake that timed out answers or a reset clears it,
+which is while ch commands end with status 5 at once (section 5.3).
+STATUS.ch_stalled clears within 10 sys_clk cycles after ch_clk runs again.
+
+A drop is counted in OVERFLOW at the third sys_clk edge after the ch_clk edge
+that drops the word, or the fourth when the synchronizer takes an extra edge.
 
 In revision 2, STATUS.overflow is read from the same count as OVERFLOW. A
 READ of STATUS in the cycle that a drop is counted therefore returns the flag
@@ -467,15 +489,24 @@ reset. STATUS.ch_reset follows the ch internal reset through a two-flop
 synchronizer in sys_clk, 2 to 3 sys_clk edges late on each side.
 
 A ch reset resets the datapath, the held-set copy, the coefficients, the
-reference levels, the slicer offsets and the packer. adc_data0 and adc_data1 are
-ignored while it lasts. The sys ports go on working. cmd_ready behaves normally,
-commands on sys and held registers execute, and commands that need the ch
-domain complete with status 4. The word on det_data is held until it is taken,
-and a waiting response is sent. The FIFO is emptied at the sys_clk edge after
-STATUS.ch_reset reads 1 (section 7.3). Words that the output register takes
-from it before that edge are delivered. Between the end of the reset and the held-set transfer
-the ch domain works with the reset values of CTRL, CLIP and STEP. The first
-detected word after the reset follows the rules of section 3.1.
+reference levels, the slicer offsets and the packer, apart from the packer's
+output register. adc_data0 and adc_data1 are ignored while it lasts. The sys
+ports go on working. cmd_ready behaves normally, commands on sys and held
+registers execute, and commands that need the ch domain complete with
+status 4. The word on det_data is held until it is taken, and a waiting
+response is sent. The FIFO is emptied at the sys_clk edge after STATUS.ch_reset reads 1
+(section 7.3). Words that the output register takes from it before that edge
+are delivered. Between the end of the reset and the held-set transfer the ch
+domain works with the reset values of CTRL, CLIP and STEP. The first detected
+word after the reset follows the rules of section 3.1.
+
+A word that the packer holds when ch_rst_n asserts has been completed and waits
+for its FIFO write edge W. It is still written at W if ch_rst_n asserts after
+edge W - 1, and it is discarded if ch_rst_n asserts earlier. Either way it is
+never written in part, and it reaches det_data only if the output register
+takes it before the FIFO is emptied. Section 3.3 gives the window around edge
+W - 1 in which either can happen, and how such a word is counted at a full
+FIFO.
 
 7.3 FIFO and handshake reset
 ----------------------------
@@ -492,12 +523,20 @@ transfer in flight is abandoned on both sides.
 The ch ends of both handshakes are also reset at once by the ch internal
 reset, so that nothing is captured from registers in reset. Their toggles can
 then look like an answer on the sys side, but that answer arrives no earlier
-than STATUS.ch_reset, and a waiting command takes status 4 first. The FIFO
-write side waits for the shared reset, because the packer writes nothing
-during a ch reset, and a pointer cleared earlier could reach the read side
-before the read side is reset. The ch internal reset lasts at least 93.3 ns,
-longer than the four sys_clk edges (80 ns) within which the shared reset
-asserts, so the ch ends of the handshakes stay in reset without a gap.
+than STATUS.ch_reset, and a waiting command takes status 4 first. The ch
+internal reset lasts at least 93.3 ns, longer than the four sys_clk edges (80
+ns) within which the shared reset asserts, so the ch ends of the handshakes
+stay in reset without a gap.
+
+The FIFO write side waits for the shared reset, because a pointer cleared
+earlier could reach the read side before the read side is reset. Its write
+input is the packer's output register, which is cleared by the same reset and
+takes the packer's completion flag one edge late. The write input therefore
+changes only at ch_clk edges while the write side is out of reset, even when a
+ch reset clears the completion flag between edges. A reset that clears the flag
+just before an edge can leave the output register settling after that edge, as
+the first stage of a synchronizer does, and the word under it is complete. The
+word is then written whole at the next edge or not at all.
 
 After either reset ends, the sys side sends the whole held register set to the
 ch side once. A command that needs the ch domain executes only after this

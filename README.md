@@ -367,8 +367,8 @@ that rest on the project's own runs name them.
 | Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact and fast: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed | the compact outline, 70.80% planned, 71.96% routed | the spare base's | the compact outline, 71.21% planned, 72.68% routed |
 | Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only | met1 to met4 only | met1 to met4 only; the change draws on mcon and met1 to met4 with their vias | met1 to met4 only |
 | Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.046% (0.832 mV) |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change | +0.101 ns |
-| Clock trees | skew within the tree bound, slew 150 ps | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | 0.314 ns, 104 ps | 0.278 ns, 115 ps | 0.278 ns, 115 ps | 0.314 ns, 112 ps |
+| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change | 0.22%, no banned cell |
+| Clock trees | clock slew 150 ps at tt, no skew target | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | skew 0.314 ns, slew 104 ps | skew 0.278 ns, slew 115 ps | skew 0.278 ns, slew 115 ps | skew 0.314 ns, slew 112 ps |
 | Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.16% (1,328), 141.5 um, every logic cell within 99.6 um of a group | 29 of them used by the change | 4.92% (1,632), 141.5 um, every logic cell within 96.0 um of a group |
 | Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL | the same RTL | datapath unchanged | 15 cycles at 13 taps, latency test |
 | ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack | one cycle, +1.142 ns routed |
