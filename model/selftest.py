@@ -3,12 +3,14 @@
 # selftest.py    Self-test of the datapath model
 # =============================================================================
 
+import argparse
 import sys
 
 import numpy as np
 
 import channel
 import rdc_model as model
+import studies
 
 results = []
 
@@ -158,12 +160,50 @@ def test_channel():
           "%d errors after bit 4000" % len(late))
 
 
+# =============================================================================
+# Lock of the LMS loop at the working level
+# =============================================================================
+
+# Seed 1 at 13 taps lost lock from about pair 48,000 when every tap took a
+# step of its own, seed 7 at 13 taps and seed 1 at 9 taps as well.
+LOCK_CASES = [(1, 13), (7, 13), (1, 9)]
+LOCK_PAIRS = 150000
+
+
+def test_lock(symmetric_step):
+    tasks = [(seed, num_taps, symmetric_step, LOCK_PAIRS, 22.0) for seed, num_taps in LOCK_CASES]
+    try:
+        outcomes = studies.lock_runs(tasks, workers=len(tasks))
+    except Exception as error:
+        check("LMS loop holds lock", False, "cannot run: %r" % error)
+        return
+
+    # The trace-back leaves the last two blocks undecoded.
+    expected = 2 * (LOCK_PAIRS - studies.WARMUP_PAIRS - 2 * model.BLOCK_LENGTH)
+    for (seed, num_taps), outcome in zip(LOCK_CASES, outcomes):
+        windows = outcome["windows"]
+        unlocked = sum(1 for wrong in windows if wrong > studies.LOCK_LIMIT)
+        start = studies.first_unlocked_pair(outcome)
+        check("LMS loop holds lock, seed %d at %d taps" % (seed, num_taps),
+              outcome["compared"] >= expected and unlocked == 0,
+              "%d of %d windows over %d wrong bits%s, %d of %d bits wrong, main tap %d"
+              % (unlocked, len(windows), studies.LOCK_LIMIT,
+                 "" if start is None else " from pair %d" % start,
+                 outcome["wrong"], outcome["compared"], outcome["main_tap"]))
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Self-test of the datapath model.")
+    parser.add_argument("--old-update", action="store_true",
+                        help="run the lock cases with a step of its own for every tap")
+    arguments = parser.parse_args()
+
     test_trellis()
     test_units()
     test_edge_shift()
     test_ideal_input()
     test_channel()
+    test_lock(symmetric_step=not arguments.old_update)
     failed = results.count(False)
     print("%d passed, %d failed" % (len(results) - failed, failed))
     return 1 if failed else 0

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # =============================================================================
-# studies.py    Early-decision and LMS convergence studies
+# studies.py    Early-decision, LMS convergence and lock studies
 # =============================================================================
 
 import argparse
+import statistics
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -133,17 +135,116 @@ def study_lms(arguments):
     return 0
 
 
+# =============================================================================
+# Lock of the LMS loop over many seeds
+# =============================================================================
+
+LOCK_WINDOW_PAIRS = 4000
+LOCK_LIMIT = 8
+
+
+def lock_run(task):
+    seed, num_taps, symmetric_step, pairs, snr_db = task
+    samples, bits = channel_run(seed, pairs, snr_db)
+    settings = model.Settings(num_taps=num_taps, symmetric_step=symmetric_step)
+    result = model.run(samples, settings)
+
+    first = 2 * WARMUP_PAIRS
+    span = 2 * LOCK_WINDOW_PAIRS
+    windows = [0] * ((2 * pairs - first + span - 1) // span)
+    compared = 0
+    for n, bit in result.final_bits.items():
+        if n < first:
+            continue
+        compared += 1
+        windows[(n - first) // span] += bit != bits[n]
+    return {"seed": seed, "num_taps": num_taps, "symmetric_step": symmetric_step,
+            "windows": windows, "compared": compared, "wrong": sum(windows),
+            "main_tap": result.coefficients[settings.main_tap]}
+
+
+def lock_runs(tasks, workers):
+    with Pool(processes=workers) as pool:
+        return pool.map(lock_run, tasks, chunksize=1)
+
+
+def first_unlocked_pair(outcome):
+    for index, wrong in enumerate(outcome["windows"]):
+        if wrong > LOCK_LIMIT:
+            return WARMUP_PAIRS + index * LOCK_WINDOW_PAIRS
+    return None
+
+
+def study_lock(arguments):
+    seeds = arguments.seeds or list(range(1, 33))
+    pairs = arguments.pairs or 150000
+    snr_db = arguments.snr[0]
+    updates = {"old": [False], "shared": [True], "both": [False, True]}[arguments.update]
+    tasks = [(seed, num_taps, symmetric_step, pairs, snr_db)
+             for num_taps in arguments.tap_counts
+             for symmetric_step in updates
+             for seed in seeds]
+    outcomes = lock_runs(tasks, arguments.workers)
+
+    print("Lock at SNR %.1f dB, seeds %d..%d of %d pairs, windows of %d pairs after %d warm-up pairs,"
+          " out of lock above %d wrong bits"
+          % (snr_db, seeds[0], seeds[-1], pairs, LOCK_WINDOW_PAIRS, WARMUP_PAIRS, LOCK_LIMIT))
+    print("%-5s %-7s %-9s %-9s %-12s %-10s %-16s %s"
+          % ("taps", "update", "seeds out", "windows", "wrong bits", "rate", "main tap", "seeds out of lock"))
+    for num_taps in arguments.tap_counts:
+        for symmetric_step in updates:
+            group = [o for o in outcomes
+                     if o["num_taps"] == num_taps and o["symmetric_step"] == symmetric_step]
+            unlocked = [o["seed"] for o in group if first_unlocked_pair(o) is not None]
+            windows = sum(sum(1 for w in o["windows"] if w > LOCK_LIMIT) for o in group)
+            total = sum(len(o["windows"]) for o in group)
+            wrong = sum(o["wrong"] for o in group)
+            compared = sum(o["compared"] for o in group)
+            taps = sorted(o["main_tap"] for o in group)
+            print("%-5d %-7s %-9s %-9s %-12d %-10.2e %-16s %s"
+                  % (num_taps, "shared" if symmetric_step else "old",
+                     "%d/%d" % (len(unlocked), len(group)), "%d/%d" % (windows, total),
+                     wrong, wrong / compared,
+                     "%d/%g/%d" % (taps[0], statistics.median(taps), taps[-1]),
+                     " ".join(str(s) for s in unlocked) or "none"))
+
+    print()
+    print("Seeds out of lock")
+    print("%-5s %-7s %-6s %-12s %-9s %-12s %s"
+          % ("taps", "update", "seed", "from pair", "windows", "wrong bits", "main tap"))
+    for o in outcomes:
+        start = first_unlocked_pair(o)
+        if start is None:
+            continue
+        print("%-5d %-7s %-6d %-12d %-9d %-12d %d"
+              % (o["num_taps"], "shared" if o["symmetric_step"] else "old", o["seed"], start,
+                 sum(1 for w in o["windows"] if w > LOCK_LIMIT), o["wrong"], o["main_tap"]))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Model studies of the adaptive loop.")
-    parser.add_argument("study", choices=["early", "lms"])
+    parser.add_argument("study", choices=["early", "lms", "lock"])
     parser.add_argument("--snr", type=float, nargs="+", default=[22.0])
-    parser.add_argument("--seeds", type=int, nargs="+", default=[201, 202, 203])
-    parser.add_argument("--pairs", type=int, default=20000)
+    parser.add_argument("--seeds", type=int, nargs="+", default=None,
+                        help="channel seeds (default: 201 202 203, for lock 1 to 32)")
+    parser.add_argument("--pairs", type=int, default=None,
+                        help="pairs per run (default: 20000, for lock 150000)")
     parser.add_argument("--capture-seeds", type=int, nargs="+", default=list(range(301, 313)))
     parser.add_argument("--capture-pairs", type=int, default=3000)
     parser.add_argument("--num-taps", type=int, default=None,
                         help="FIR length (default: the NUM_TAPS default of the top)")
+    parser.add_argument("--tap-counts", type=int, nargs="+", default=[7, 9, 11, 13],
+                        help="FIR lengths of the lock study")
+    parser.add_argument("--update", choices=["old", "shared", "both"], default="both",
+                        help="lock study: tap steps of their own (old), shared by tap pairs, or both")
+    parser.add_argument("--workers", type=int, default=4,
+                        help="worker processes of the lock study")
     arguments = parser.parse_args()
+    if arguments.study == "lock":
+        return study_lock(arguments)
+    arguments.seeds = arguments.seeds or [201, 202, 203]
+    arguments.pairs = arguments.pairs or 20000
     arguments.num_taps = arguments.num_taps or built_num_taps()
     if arguments.study == "early":
         return study_early(arguments)

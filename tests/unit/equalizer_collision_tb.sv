@@ -137,6 +137,14 @@ module equalizer_collision_tb #(
         return total;
     endfunction
 
+    // Taps at equal distance from the main tap take the mean of their two steps
+    function automatic int shared_step(input int pair, input int tap);
+        if (tap == MAIN_TAP) begin
+            return step(pair, tap);
+        end
+        return toward_zero(step(pair, tap) + step(pair, 2 * MAIN_TAP - tap), 1);
+    endfunction
+
     // Coefficient history for one host write, or none with write_edge < 0
     task automatic predict(input int write_edge, input int write_tap, input int write_value);
         int pair;
@@ -147,7 +155,7 @@ module equalizer_collision_tb #(
         for (int e = 1; e <= EDGES; e++) begin
             pair = e - UPDATE_EDGE;
             for (int i = 0; i < NUM_TAPS; i++) begin
-                step_at[e][i] = (pair >= 0 && early_taken(pair)) ? step(pair, i) : 0;
+                step_at[e][i] = (pair >= 0 && early_taken(pair)) ? shared_step(pair, i) : 0;
                 if (e == write_edge && i == write_tap) begin
                     coefficient_after[e][i] = $signed(12'(write_value));
                 end else begin
@@ -268,6 +276,11 @@ module equalizer_collision_tb #(
                             first = (first == 0) ? e : first;
                             last  = e;
                         end
+                    end
+                    // A tap pair's shared step can round to zero between two real
+                    // steps, so the first step is taken as the first of two in a row.
+                    while (first > 0 && first < last && (step_at[first][tap] == 0 || step_at[first + 1][tap] == 0)) begin
+                        first++;
                     end
                     middle = (first + last) / 2;
                     while (middle < last && (step_at[middle][tap] == 0 || step_at[middle + 1][tap] == 0)) begin

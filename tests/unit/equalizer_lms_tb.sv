@@ -118,6 +118,10 @@ module equalizer_lms_tb #(
         previous = u_dut.coefficients;
     end
 
+    function automatic int toward_zero(input int value, input int shift);
+        return (value >= 0) ? (value >>> shift) : -((-value) >>> shift);
+    endfunction
+
     task automatic run_step(input string name, input int sample0, input int sample1, input int level0, input int level1, input bit every_pair, input int mu, input bit enable, input int preset_edge, input int index, input int value, input int delta_low, input int delta_main, input int delta_high);
         rst_n            = 1'b0;
         step_sample0     = sample0;
@@ -138,9 +142,9 @@ module equalizer_lms_tb #(
         if (preset_edge < STEP_PAIR + UPDATE_EDGE) begin
             expected[index] = value;
         end
-        expected[MAIN_TAP - 1] += delta_low;
+        expected[MAIN_TAP - 1] += toward_zero(delta_low + delta_high, 1);
         expected[MAIN_TAP]     += delta_main;
-        expected[MAIN_TAP + 1] += delta_high;
+        expected[MAIN_TAP + 1] += toward_zero(delta_low + delta_high, 1);
         for (int i = 0; i < NUM_TAPS; i++) begin
             expected[i] = (expected[i] > 2047) ? 2047 : (expected[i] < -2048) ? -2048 : expected[i];
         end
@@ -172,6 +176,8 @@ module equalizer_lms_tb #(
 
     // Deltas are -(e0*x(n+M-i) + e1*x(n+1+M-i)) for taps M-1, M and M+1, with
     // e = (y - 8t) >> (3 + MU) and x = z >> 4, both rounded toward zero.
+    // Taps M-1 and M+1 then both take the mean of their two deltas, rounded
+    // toward zero.
     initial begin
         // y = 64, -33, t = 0: e = 4, -2 and x = 4, -2. Host write to c(M+1)
         // at the step edge.
@@ -189,10 +195,15 @@ module equalizer_lms_tb #(
         // x = 1, 6. c(M+1) saturates at -2048.
         run_step("low saturation", 16, 100, 4, 0, 1'b0, 1, 1'b1, 5, MAIN_TAP + 1, -2047, -6, -13, -2);
 
+        // y = -92, 112, 8t = -64: e = -28 >> 3 = -3, 176 >> 3 = 22 and
+        // x = -5, 7. The pair of steps sums to -131, which halves toward zero
+        // to -65, where a floor would give -66.
+        run_step("odd pair sum", -92, 112, 0, 0, 1'b0, 0, 1'b1, 1000, 0, 0, 21, -169, 110);
+
         // Adaptation off: the same pair as the first step changes nothing
         run_step("adaptation off", 64, -33, 4, 4, 1'b1, 1, 1'b0, 1000, 0, 0, 0, 0, 0);
 
-        if (errors == 0 && steps == 5) begin
+        if (errors == 0 && steps == 6) begin
             $display("PASS equalizer_lms NUM_TAPS=%0d steps=%0d", NUM_TAPS, steps);
         end else begin
             $display("FAIL equalizer_lms NUM_TAPS=%0d mismatches=%0d", NUM_TAPS, errors);

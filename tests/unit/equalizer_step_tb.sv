@@ -249,6 +249,14 @@ module equalizer_step_tb #(
         return total;
     endfunction
 
+    // Taps at equal distance from the main tap take the mean of their two steps
+    function automatic int shared_step(input int pair, input int tap);
+        if (tap == MAIN_TAP) begin
+            return step(pair, tap);
+        end
+        return toward_zero(step(pair, tap) + step(pair, 2 * MAIN_TAP - tap), 1);
+    endfunction
+
     // ------------------------------------------------------------------------
     // ch side
     // ------------------------------------------------------------------------
@@ -280,7 +288,7 @@ module equalizer_step_tb #(
         end else begin
             pair = ch_edges - UPDATE_EDGE;
             for (int i = 0; i < NUM_TAPS; i++) begin
-                delta = (pair >= FIRST_EARLY) ? step(pair, i) : 0;
+                delta = (pair >= FIRST_EARLY) ? shared_step(pair, i) : 0;
                 coefficient_after[ch_edges][i] = saturate(coefficient_after[ch_edges - 1][i] - delta, 12);
                 for (int b = 0; b < BURSTS; b++) begin
                     if (delta != 0 && pair + REACH >= burst_first[b] && pair - REACH < burst_first[b] + BURST_PAIRS) begin
