@@ -44,7 +44,7 @@ been run yet.
        after the next step and the decisions of both steps. The errors against
        the nine ideal levels are computed ahead, so the coefficient update stays
        at edge 14.
-     - Model study ``studies.py early`` (lane-1 level errors 2.37e-2 at zero depth, 5.83e-4 one step deeper). Every bench run matches the model. Latency test: 15 cycles at 13 taps.
+     - Model study ``studies.py early`` (lane-1 level errors 2.35e-2 at zero depth, 5.42e-4 one step deeper). Every bench run matches the model. Latency test: 15 cycles at 13 taps.
    * - O3
      - On the PR(1,2,2,2,1) FIR output an isolated 2T mark has the ideal
        samples 0 and 0, so a 2T run found there is placed right only about half
@@ -654,3 +654,90 @@ R21 are the fast grade's closure and sign-off, both in ``runs/``.
      - The fast grade's floorplan checks, which are the compact ones, in
        continuous integration and at sign-off (R21). The fast grade closed
        with the compact floorplan unchanged (R20).
+
+8 Defects found after Release 1.3
+=================================
+
+Two design defects were found after Release 1.3. Each was shown with a failing
+case, and the specification, the reference model and the RTL were fixed
+together. The following table gives each defect with its severity, the fix and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - Seed 1 of the test channel at 22 dB with 13 taps and the reset
+       settings (CTRL 7, CLIP 24, STEP 0x11). Every tap took a step of its
+       own, and nothing held the equalizer's delay. From about pair 48,000
+       the taps had drifted to a response one sample off, which decoded as
+       well, and the loop held that solution to the end of the run: 26 of 37
+       windows of 4,000 pairs had more than 8 wrong bits, 59,334 of 291,784
+       bits were wrong, and the main tap ended at 78. Over seeds 1 to 32 of
+       150,000 pairs, 4 seeds at 9 taps, 10 at 11 and 12 at 13 had a window
+       out of lock, none at 7 taps.
+     - high
+     - Taps at equal distance from the main tap take one shared step, the
+       mean of their two steps rounded toward zero, and the main tap keeps
+       its own (specification section 3.4). The reset coefficients are
+       symmetric, so the equalizer stays centred on the main tap. No
+       register is added, and the adaptation latency stays at 15 cycles at
+       13 taps.
+     - Model self-test: seeds 1 and 7 at 13 taps and seed 1 at 9 taps, with
+       at most 8 wrong bits in every 4,000-pair window, fail with the old
+       update. Lock study ``studies.py lock`` (R23): no window out of lock
+       in 32 seeds at 7, 9, 11 and 13 taps. Equalizer unit benches
+       ``equalizer_lms_tb``, ``equalizer_step_tb`` and
+       ``equalizer_collision_tb``, which fail on the old RTL.
+   * - D2
+     - Detected words flow with det_ready high. At ch_clk edge X the packer
+       took the last pair of a word W and set word_valid, for a write into
+       slot s at X + 1. ch_rst_n fell 0.1 ns before X + 1. The ch internal
+       reset cleared word_valid at once, while the FIFO write side stayed out
+       of reset until the shared reset, 2 to 4 sys_clk edges later. wr_accept
+       therefore fell inside the setup window of wr_binary, wr_gray,
+       drop_toggle and the slot gate latches at X + 1, so wr_gray could
+       advance while slot s took no write or a runt one, and the read side
+       delivered the word written 16 words earlier, or a mix, with no flag.
+       Neither zero-delay simulation nor timing analysis shows it.
+     - high
+     - word_valid is a register under the FIFO write side's own reset. It
+       takes word_done, set under the ch internal reset, one edge later, so
+       the FIFO's write inputs change only at ch_clk edges while the write
+       side is out of reset, and the word under them is complete. The write
+       moves from k + D_final + 2 to k + D_final + 3 (interface section 3.2).
+       Interface sections 3.3, 7.2 and 7.3, specification sections 5.2 and
+       5.3 and the reset crossing entry of every sign-off configuration state
+       the new path.
+     - Unit bench ``control_reset_tb`` in ``make unit``: 92 ch resets at 18
+       phases after the edges around a word's completion and at a full FIFO.
+       It asserts that the write inputs change only at ch_clk edges, the
+       write edge or discard of each word, that delivered words are completed
+       ones in order, and the bounds of OVERFLOW. It fails on the packer of
+       Release 1.3 (28 write-input changes between edges, 2,970 words at a
+       wrong write edge) and passes with the fix. The stale word itself needs
+       gate delays, so the bench checks the condition that prevents it.
+
+The other paths from the ch internal reset into logic under another reset, or
+under none, were read in the RTL. None puts a wrong value at a port after a ch
+reset. The read-back holding register can load in part, but the command then
+ends with status 4 and data 0, and every later READ captures again. The cleared
+acknowledge toggles pass one register more than STATUS.ch_reset. An SRAM write
+cut by the reset is always written again before it is read.
+
+Two paths in the other direction are not mended. A sys reset alone asserts the
+handshakes' ch reset between ch_clk edges. If it falls in the cycle of a take,
+the ch copy of CTRL, CLIP and STEP can load in part, and it stays so until the
+transfer after the reset writes the set again. If it falls in the cycle that
+applies a coefficient or reference-level write, that register can take a mix of
+the host's value and the adapted one, which stays while lms_en or train_en is 0
+until the host writes it again. Both need the sys reset within the setup window
+of one ch_clk edge. The second path would close if the write enables came from
+a register under the ch internal reset loaded with the transfer's take, in
+place of apply, which keeps the transfer's timing. No test covers either path.

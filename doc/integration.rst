@@ -32,7 +32,7 @@ update in a smaller outline, 1288.92 um wide and 1675.52 um high, with the
 same function, ports, clocks and budgets. Section 11 gives its outline, pins,
 grid, clock latency, ECC slack, power and views, from its sign-off run R13,
 whose layout R19 rebuilt byte for byte and signed off. The fourth and fifth
-builds share that outline (section 12): the spare base, the released RTL with
+builds share that outline (section 12): the spare base, the block's RTL with
 spare cells (R17), and revision 2 of the register map, made on the spare
 base's layout in metal alone (R18). The sixth build, the fast speed grade,
 has the same outline, pins and function at ch_clk 85 MHz (section 13, R21).
@@ -50,6 +50,15 @@ late kit update, 170 Mb/s (section 13.1)   fast speed grade    ``make fast-views
 =========================================  ==================  ========================
 
 All six builds ended SIGNOFF PASS with the release bars in R22.
+
+Release 1.3's builds carry the two RTL defects that section 8 of the design
+review findings describes. Their LMS update can let the equalizer slide by
+one sample and lose lock at the 22 dB working level, and a ch reset can
+change the FIFO's write input between ch_clk edges and deliver a stale or
+mixed word. The block's RTL (NUM_TAPS = 13) holds the mends of both. Taps at
+equal distance from the main tap share one LMS step, and the FIFO's write
+valid is a register under the FIFO write side's own reset. Chips should take
+the builds of the mended RTL once the next release delivers them.
 
 2 Pins
 ======
@@ -541,7 +550,7 @@ long north input. The caveats of section 10 hold for the derivative too.
 ============================
 
 Two more builds are laid out in the compact outline of section 11 on the late
-kit update. ``clarence_rdc_compact_spare`` is the released RTL (register map
+kit update. ``clarence_rdc_compact_spare`` is the block's RTL (register map
 revision 1) with 83 groups of spare cells. ``clarence_rdc_compact_rev2`` is
 register map revision 2, made on the spare base's layout in metal and vias
 alone. Both keep the compact derivative's outline, pins, met5 grid, clocks
@@ -672,7 +681,7 @@ here; the sign-off's slack check and the view check passed on both builds
 ===================
 
 ``clarence_rdc_fast`` runs ch_clk at 85 MHz (11.764 ns), for 170 Mb/s. It has
-the released function and register map revision 1 (ID 0xC11D), and the
+the block's function and register map revision 1 (ID 0xC11D), and the
 compact derivative's outline, pins and met5 grid on the late kit update, so
 sections 11.1 and 11.2 hold for it. It has its own placement, clock trees
 and spare groups, and therefore its own Liberty views and clock latencies.

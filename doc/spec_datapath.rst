@@ -64,6 +64,10 @@ the unclipped sample because clipping it would map a 4T plateau and a 3T peak
 to the same value (design review O4). Lane 1 needs c(n+1) from lane 0 of the
 next pair, so the equalizer takes that pair as look-ahead.
 
+Each sample is clipped with the L that holds while its pair is in the ADC input
+register. After a change of CLIP, the three clipped samples of one output can
+therefore have been clipped with different levels.
+
 3.3 Adaptive FIR
 ----------------
 
@@ -93,7 +97,22 @@ early-decided pattern, as in the adaptive PR equalizer paper (section 2.2):
 .. code-block:: text
 
    e(n)  = y(n) - 8 t_early(n)
-   c_i  <= sat12(c_i - sum over both lanes of tz(e(n), 3 + MU) * tz(z(n + M - i), 4))
+   g_i   = sum over both lanes of tz(e(n), 3 + MU) * tz(z(n + M - i), 4)
+   s_M   = g_M
+   s_i   = tz(g_i + g_(2M-i), 1)      for i != M
+   c_i  <= sat12(c_i - s_i)
+
+Taps at equal distance from the main tap (c_(M-d) and c_(M+d)) take one shared
+step, the mean of their two gradients rounded toward zero, while the main tap
+takes its own full step. The reset coefficients are symmetric about the main
+tap, so the equalizer stays symmetric and its delay stays at M samples. With a
+step of its own for every tap, the taps drifted at the working level until a
+response one sample off decoded as well, and the loop then held that wrong
+solution (run R23). A host write to one tap of a pair keeps its asymmetry,
+because both taps of the pair take the same steps after it. The hardware keeps
+one product per tap and lane, and the update stage adds the four products of a
+tap pair, halves the sum and applies it to both taps. The adaptation latency of
+section 3.12 is unchanged.
 
 The update is applied when CTRL.lms_en is set, with the terms of both lanes of
 a pair in the same cycle. MU is STEP[1:0] (reset 1). A host write to a
@@ -104,28 +123,29 @@ multiply, as the adaptive PR equalizer paper does (section 3.1.2).
 
 Note the sign of the update. The paper's equation (2) adds the product, which
 with e = y - t makes every tap grow on a gain error until it saturates (design
-review O1). Both shifts round toward zero. A floor shift turns every small
+review O1). All three shifts round toward zero. A floor shift turns every small
 negative error or sample into -1, and in the model that bias drove all taps
 negative from the reset coefficients at every MU.
 
 The convergence from a main tap written 30% high (c_6 = 333 at N = 13) is
 shown in the following table for both signs of the update. It was printed by
-``python3 model/studies.py lms`` on the test channel of section 3.14 at 22 dB.
+``python3 model/studies.py lms`` on the test channel of section 3.14 at 22 dB
+with the shared step (run R23).
 The error is the rms difference between y(n) and 8 t(n) over the 500 samples
 before each pair.
 
 ==================  ========  ========  ========  ========  ========  ========
 Update              Pair 250  Pair 500  1,000     2,000     4,000     19,990
 ==================  ========  ========  ========  ========  ========  ========
-c - e x: c_6        243       203       171       157       142       115
-c - e x: rms error  12.5      9.2       7.1       6.5       6.3       4.9
-c + e x: c_6        2047      2047      1519      1569      764       1866
-c + e x: rms error  351.9     457.2     457.3     466.8     462.8     455.4
+c - e x: c_6        234       206       176       162       149       119
+c - e x: rms error  12.0      9.0       7.2       6.2       6.2       4.6
+c + e x: c_6        1832      2047      2047      2047      2047      2047
+c + e x: rms error  337.8     445.0     449.2     444.3     440.0     452.3
 ==================  ========  ========  ========  ========  ========  ========
 
 With the subtracting update the main tap settles and the neighbouring taps take
-the shaping (c = 1, 0, -3, -17, 18, 48, 125, 45, 18, -15, -14, 5, 8 at the end
-of the workload case). With the adding update the taps run to the 12-bit limit and
+the shaping (c = 7, 2, -13, -12, 15, 43, 131, 43, 15, -12, -13, 2, 7 at the
+end of the workload case). With the adding update the taps run to the 12-bit limit and
 half the bits are wrong. The step size that MU selects is listed in the
 following table from the same study.
 
@@ -134,7 +154,7 @@ MU    Error shift  Result from c_6 = 333 at 22 dB
 ====  ===========  ==========================================================
 0     3            oscillates and never locks (rms error 37)
 1     4            locks within about 1,300 cycles, reset value
-2     5            c_6 reaches 218 after 20,000 cycles, 19 bit errors
+2     5            c_6 reaches 221 after 20,000 cycles, 14 bit errors
 3     6            no step at all, since tz(e, 6) = 0 for abs(e) < 64
 ====  ===========  ==========================================================
 
@@ -167,6 +187,7 @@ from flagged samples:
 
    y'(n)  = sat10(y(n) - off_p)  when r(n) and CTRL.slicer_en, else y(n)
    off_p <= sat6(off_p + sum over flagged lanes of polarity p of sign(y(n) - off_p))
+                                 when CTRL.slicer_en
 
 The new offsets are used in the next cycle. The offsets settle on the median of
 y(n) over the 2T samples of each polarity, whose ideal value is 0. In the iso2t
@@ -293,15 +314,16 @@ depths are listed in the following table, as printed by
 =====================  ===========  ===========  ============================
 LMS runs from          Depth        Lane 0       Lane 1
 =====================  ===========  ===========  ============================
-one step deeper        1 (used)     2.08e-04     5.83e-04
-one step deeper        0 (watched)  1.29e-03     2.37e-02
-zero depth             0 (used)     5.51e-01     5.64e-01
+one step deeper        1 (used)     2.50e-04     5.42e-04
+one step deeper        0 (watched)  1.17e-03     2.35e-02
+zero depth             0 (used)     4.46e-03     2.94e-02
+zero depth             1 (watched)  1.92e-03     2.69e-03
 =====================  ===========  ===========  ============================
 
 At the working noise level a zero-depth decision is wrong for one lane-1 bit in
-42, against one in 1,700 a step deeper, and an LMS loop fed from zero-depth
-decisions does not lock at all. With the deeper decision the same runs show no
-bit error in 96,000 bits after the warm-up.
+43, against one in 1,800 a step deeper. An LMS loop fed from zero-depth
+decisions gives 19 bit errors in 96,000 bits after the warm-up, and the
+deeper decision none.
 
 3.10 Trace-back and final decisions
 -----------------------------------
@@ -351,26 +373,29 @@ settles every level half a step (8 counts at TS = 1) low.
 
 Each step of the datapath is registered at a fixed edge after its pair is at
 the ADC ports, as listed in the following table. The detector's steps are
-fixed relative to the detector input.
+fixed relative to the detector input. The last column names the held field that
+a step takes, as the ch copy holds it in the cycle that ends at the step's edge.
 
-===========================================  ==========  ============
-Step                                         N = 7, 9    N = 11, 13
-===========================================  ==========  ============
+===========================================  ==========  ============  =================
+Step                                         N = 7, 9    N = 11, 13    Held field taken
+===========================================  ==========  ============  =================
 ADC input register                           1           1
+Limit equalizer, clipping stage              2           2             CLIP
 Limit equalizer, with the next pair          3           3
 FIR products in carry-save form              4           4
 FIR transposed add                           5           5
 FIR output y, main cursor                    7           8
-RLL slicer output y' (detector input)        8           9
+RLL slicer output y' and offsets             8           9             CTRL.slicer_en
 Branch metrics                               9           10
 ACS step of the pair                         10          11
 ACS step one deeper                          11          12
 Best state and early decision                12          13
+Error candidates of the nine levels          12          13            MU
 Error selection and error-sample products    13          14
-Coefficient registers                        14          15
+Coefficient registers                        14          15            CTRL.lms_en
 Final decisions (D_final)                    270         271
-Reference level update                       272         273
-===========================================  ==========  ============
+Reference level update                       272         273           TS, CTRL.train_en
+===========================================  ==========  ============  =================
 
 The adaptation latency, from an ADC sample at the port to the coefficient
 update that it causes, is therefore 14 cycles, or 15 at 11 and 13 taps, within
@@ -422,9 +447,11 @@ A sample is A times the sum of (2a - 1) p_k over the bits within eight bit
 lengths, with A = 72, so a long mark reads +72 and a long space -72. The
 reset coefficients pass this at a gain of 72/64 = 1.125. Optional asymmetry
 adds a fixed number of counts to every sample of a 2T mark. White Gaussian
-noise is added at SNR = 20 log10(A / sigma). The working level is 22 dB
-(sigma = 5.7 counts), near a bit error rate of 1e-5. The sum is rounded to the
-nearest integer and clipped to -128 to 127.
+noise is added at SNR = 20 log10(A / sigma). The sum is rounded to the
+nearest integer and clipped to -128 to 127. The working level is 22 dB (sigma
+= 5.7 counts). There the model's bit error rate after a warm-up of 4,000 pairs
+was 2.5e-6 at 9 taps and 2.2e-6 at 13 taps, over 32 seeds of 150,000 pairs
+each, with no 4,000-pair window above 8 wrong bits (run R23).
 
 The NRZ data obey the d=1 constraint with runs of 2 to 8 bits. Run lengths are
 drawn independently with the maxentropic weights lambda^-L, where lambda =
@@ -439,10 +466,10 @@ Share   0.390  0.244  0.152  0.095  0.059  0.037  0.023
 
 The capture range of the LMS loop depends on the amplitude. From a main tap of
 333 at 22 dB with 13 taps, the loop locked in 12 of 12 seeds with A = 64, in 11
-of 12 with A = 72 and in 4 of 12 with A = 80, where the total gain of 1.63
+of 12 with A = 72 and in 7 of 12 with A = 80, where the total gain of 1.63
 saturates the branch metrics before the first update (``python3
-model/studies.py lms``, last table). With 9 taps the figures were 12, 12 and 8
-of 12.
+model/studies.py lms``, last table, run R23). With 9 taps the figures were 12,
+11 and 8 of 12.
 
 3.15 Known limits of the adaptive loop
 --------------------------------------
@@ -450,16 +477,17 @@ of 12.
 The following weaknesses were found with the model and are not corrected in
 the design.
 
-* The equalizer has no tap-centring rule. At 20 dB (a bit error rate near 1e-4)
-  the taps of two of three seeds slid by one position after 10,000 to 15,000
-  pairs, at 9 taps and at 13, and detection failed from then on (``python3
-  model/studies.py early --snr 20`` prints 5,551 bit errors at 13 taps). At
-  22 dB one run of 60,000 pairs each at 9 and 13 taps had no bit error after the
-  warm-up, but at 13 taps the main tap still moved from 127 to 104 as its
-  neighbours grew, so the drift is slow there rather than absent.
 * MU cannot slow the loop usefully, as section 3.4 shows.
 * The capture range from a mis-set main tap ends near a total gain of 1.5. One
-  seed in 12 already fails at 1.46 (A = 72, main tap 333) with 13 taps.
+  seed in 12 already fails at 1.46 (A = 72, main tap 333), at 9 taps and at 13.
+* Because the taps of a pair share their step, the loop can only learn a
+  response that is symmetric about the main tap. An asymmetric pulse is left
+  to the pattern-adaptive reference levels of section 3.11, and only a host
+  write gives the equalizer an asymmetric shape, which the loop then keeps.
+  The test channel is symmetric, so no case covers an asymmetric pulse.
+* Lock with the shared step has been measured over 150,000 pairs per seed in
+  the model only. No longer model run and no top-level RTL run of that length
+  has been made with it.
 
 3.16 Reference model and test cases
 -----------------------------------
@@ -471,13 +499,25 @@ commands are listed in the following table.
 Command                                         Action
 ==============================================  ==================================
 ``python3 model/selftest.py``                   self-test, exit 1 on a failure
+``python3 model/selftest.py --old-update``      self-test with a step of its own
+                                                for every tap, fails the lock
+                                                cases
 ``python3 model/gen_cases.py``                  writes every case into tests/cases
 ``python3 model/gen_cases.py --check``          compares the cases with the files
 ``python3 model/gen_cases.py NAME``             one case only
 ``python3 model/gen_cases.py --num-taps N``     cases for another FIR length
 ``python3 model/studies.py early``              early-decision study (section 3.9)
 ``python3 model/studies.py lms``                LMS study (sections 3.4 and 3.14)
+``python3 model/studies.py lock``               lock over 32 seeds at 7 to 13
+                                                taps, with and without the
+                                                shared step (``--workers N``)
 ==============================================  ==================================
+
+The self-test runs the model at 22 dB for 150,000 pairs on seed 1 at 13 taps,
+seed 7 at 13 taps and seed 1 at 9 taps, in three processes side by side. It
+fails when any 4,000-pair window after the 4,000-pair warm-up holds more than
+8 wrong bits, and when fewer bits than expected were decoded. Each of the
+three cases lost lock with a step of its own for every tap.
 
 The cases are generated from fixed seeds with NumPy's PCG64 generator, so the
 generator reproduces them bit for bit on the same NumPy. The FIR length is taken
@@ -505,17 +545,18 @@ short         3,000   340      random data at 22 dB, reset settings
 settings      4,256   497      256 zero lines, CLIP = 39, lms_mu = 2,
                                train_shift = 2, amplitude 80, 22 dB
 noisy         4,256   497      256 zero lines, CTRL = 5 (training off), 16 dB,
-                               the loop out of lock
+                               frequent bit errors
 ============  ======  =======  =====================================================
 
 No word differs from the transmitted bits after the warm-up in any case but
 noisy, at 9 or 13 taps. The noisy case runs 6 dB below the working level,
-where the adaptive loop loses lock and 275 of its words differ from the
-transmitted bits, as its compare_errors states. It holds the RTL to the model
-bit for bit in a regime where a one-count difference in any metric grows into
-different words. At 22 dB the workload's 47,400 data bits met four isolated error
-events, so the workload runs 1 dB above the working level. The generator
-reports such words and writes their count to compare_errors.
+where 19 of its 275 compared words differ from the transmitted bits at 13 taps
+(18 of 274 at 9 taps), as its compare_errors states. It holds the RTL to the
+model bit for bit in a regime where a one-count difference in any metric grows
+into different words. The workload runs 1 dB above the working level, so that
+no error event is expected in its 47,400 data bits. The same data at 22 dB
+also decode without a differing word at 13 taps. The generator reports such
+words and writes their count to compare_errors.
 
 Writes that a case needs are made during its zero lead-in and must be
 acknowledged before cycle write_before_cycle. Zero input makes the cycle at

@@ -86,7 +86,12 @@ rdc_sync               any         two-flop synchronizer
 =====================  ==========  =========================================
 
 The parameter NUM_TAPS sets the FIR length within 7 to 13. It is set to 13,
-the largest value, as section 8.1 explains.
+the largest value, as section 8.1 explains. Every build takes the block's RTL
+in ``rtl/`` at this value. Since Release 1.3 it holds the mends of the two
+defects that the design review findings describe in section 8. Taps at equal
+distance from the main tap take one shared LMS step (section 3.4), and the
+packer's output register is cleared by the FIFO write side's own reset
+(section 5.2).
 
 3 Datapath
 ==========
@@ -164,7 +169,11 @@ reset clears both FIFO pointers, both toggles of each handshake and their
 synchronizers. It is a sys_clk register that asserts one edge after the sys
 side sees the ch internal reset, or with the sys internal reset, so the sys
 side of every crossing changes only at sys_clk edges. The ch side takes it
-through its own reset synchronizers. The ch ends of the handshakes are also
+through its own reset synchronizers. The ch internal reset reaches the FIFO
+write side only through the packer's output register (word_valid). That
+register is cleared by the write side's own reset (fifo_ch_rst_n) and takes
+the packer's completion flag one edge later, and the FIFO's write inputs
+therefore change only at ch_clk edges. The ch ends of the handshakes are also
 reset at once by the ch internal reset, and a command that waits on a
 handshake gives the ch reset priority over an answer. The
 behaviour at the ports around each reset is given in the interface document.
@@ -189,6 +198,9 @@ Read-back of ch state         request toggle, holding register captured in
                               ch_clk, acknowledge toggle
 Reset status, each way        two-flop synchronizer of the other domain's
                               reset state
+ch reset to FIFO write side   packer's output register under the write side's
+                              own reset, taking the completion flag one
+                              ch_clk edge later
 ============================  ================================================
 
 6 Test and clock gating
@@ -328,10 +340,10 @@ estimate, because the front end, the detector and the control logic all came
 in smaller than planned. The sweep over NUM_TAPS (R02) gave about 1,100 cells
 a tap and 27,209 cells at 13 taps, so 13 taps is the value nearest the plan
 and the size target is corrected to the measured figure. After the fixes of
-the design reviews the block has 28,513 cells at NUM_TAPS = 13 (R08), so the
-size target is about 28,500 cells. The sign-off limit on cells is twice that
-estimate, 57,000. Nothing is added to reach any size. The estimates are
-listed in the following table.
+the design reviews the frozen RTL had 28,513 cells at NUM_TAPS = 13 (R08),
+so the size target is about 28,500 cells. The sign-off limit on cells is
+twice that estimate, 57,000. Nothing is added to reach any size. The
+estimates are listed in the following table.
 
 =========================  =========  ===================================
 Estimate                   Cells      Source
@@ -340,6 +352,7 @@ Plan                       40,000     about 1,500 cells a tap
 First synthesis, 9 taps    22,977     R01
 Tap sweep, 13 taps         27,209     R02
 Frozen RTL, 13 taps        28,513     R08
+Mended RTL, 13 taps        28,884     R24, frozen design's synthesis
 Corrected target           28,500     this section
 Sign-off ceiling           57,000     twice the corrected target
 =========================  =========  ===================================
@@ -384,12 +397,12 @@ check rather than kept cell for cell.
 ====================
 
 The compact derivative is a third build of the block beside the frozen design
-and its ECO. It takes the released RTL (frozen at ca20d60, NUM_TAPS = 13)
-with its function, clocks, modes, port budgets, signal and supply layers,
-IR-drop limit and hold-buffer limit unchanged, and lays it out natively on the
-late kit update (section 8.3) in a smaller outline. The released builds stay
-as they are. Its sign-off limits are the frozen design's, with the die-area
-goal at most 2,200,000 um2.
+and its ECO. It takes the block's RTL (section 2, NUM_TAPS = 13) with its
+function, clocks, modes, port budgets, signal and supply layers, IR-drop
+limit and hold-buffer limit unchanged, and lays it out natively on the late
+kit update (section 8.3) in a smaller outline. The released builds stay as
+they are. Its sign-off limits are the frozen design's, with the die-area goal
+at most 2,200,000 um2.
 
 9.1 Outline
 -----------
@@ -398,35 +411,36 @@ The outline follows from the utilization measure of section 7.1 (cells, taps
 and macros over the core, every flip-flop at its scan twin's area) at 70%,
 with the die's height 1.3 times its width. The derivation from the
 derivative's own synthesized netlist is given in the following table, as the
-floorplan script prints it.
+floorplan script prints it in R24.
 
-=====================================  ==========================
+=====================================  ========================================
 Item                                   Area or size
-=====================================  ==========================
-Standard cells before scan             286,336 um2
-Scan flip-flops (4,294 swapped)        +26,952 um2
+=====================================  ========================================
+Standard cells before scan             290,555 um2
+Scan flip-flops (4,295 swapped)        +26,956 um2
 Six macros                             1,144,275 um2
-Taps (1.64% of the free rows)          15,780 um2
-Core at 70%                            2,104,776 um2
-Core, 2758 sites x 608 rows            1268.68 um x 1653.76 um
-Die                                    1288.92 um x 1675.52 um
-Die area                               2,159,611 um2
-=====================================  ==========================
+Taps (1.64% of the free rows)          15,881 um2
+Core at 70%                            2,110,953 um2
+Core at 70%, size                      1274.66 um x 1661.92 um
+Die height at 70%                      1.3002 times the width
+Core as fixed                          (10.12, 10.88) to (1278.80, 1664.64) um
+=====================================  ========================================
 
-The core is rounded to whole sites and rows so that the die's height is
-1.2999 times its width and the utilization stays at 70% or more (70.2% as
-the floorplan script counts it). The die area is 63% of the frozen one and
-1.8% under the goal. An outline at 72% would be 2,111,000 um2. What stops a
+The fixed core holds whole sites and rows (2758 x 608), and the die around it
+is 1288.92 um x 1675.52 um (2,159,611 um2), 1.2999 times as high as wide. It
+is slightly smaller than the core at 70%, and the utilization there is 70.4%
+as the floorplan script counts it. The die area is 63% of the frozen one and
+1.8% under the goal. An outline at 72% would be 2,118,000 um2. What stops a
 smaller outline is the macro field: two columns of 479.78 um with the ECC
 channel of at least 100 um and the side channels need 1100 um of the core's
 width, so at 70% only a 167 um strip is left west of the field, and the band
 south of the field is 209 um high. The placer counts 478,000 um2 of free core
 outside the macros and the channels kept free of cells, against 1,719,000
-um2 in Release 1.0, so the logic is placed at 65% density against 18%, 3.5
-times as dense. Global routing is then the limit. Every trial layout left a
-few gcell edges one track over the reserve in the west strip and the south
-band, while detailed routing finished each one without a violation (R12 in
-``runs/``), so a denser outline was not tried.
+um2 in Release 1.0, so the logic is placed at 66% density against 18%.
+Global routing is then the limit. Every trial layout left a few gcell edges
+one track over the reserve in the west strip and the south band, while
+detailed routing finished each one without a violation (R12 in ``runs/``),
+so a denser outline was not tried.
 
 9.2 Macro field, channels and ECC stages
 ----------------------------------------
@@ -576,13 +590,13 @@ New chips take the compact derivative, which therefore gets a base layout
 that can take a later functional change in metal alone. Two levels are added
 for this, both on the late kit update in the compact outline of section 9
 with its clocks, modes, port budgets, layers and limits. The first lays out
-the released RTL with groups of spare cells. The second makes revision 2 of
+the block's RTL with groups of spare cells. The second makes revision 2 of
 the register map on that layout by changing metal and vias only.
 
 10.1 Levels
 -----------
 
-The level ``clarence_rdc_compact_spare`` is the released RTL (NUM_TAPS = 13,
+The level ``clarence_rdc_compact_spare`` is the block's RTL (NUM_TAPS = 13,
 revision 1, ID 0xC11D) laid out in the compact outline with spare cells. Its
 sign-off configuration is ``signoff/clarence_rdc_compact_spare.toml``, its
 build folder ``build/spare`` and its make targets ``spare-*``. The level
@@ -752,7 +766,7 @@ revision 2, because the flag stays set from the first dropped word until
 OVERFLOW is cleared.
 
 The RTL and bench changes are patches (``eco/rev2_rtl.patch`` and
-``eco/rev2_tb.patch``) that make applies to copies. The released RTL, bench
+``eco/rev2_tb.patch``) that make applies to copies. The block's RTL, bench
 and scripts do not change. The bench patch changes only expected values and
 adds directed checks, as listed in the following table.
 
@@ -904,7 +918,7 @@ Power-up starts                               pass                            re
 ===================
 
 The fast grade is the block at ch_clk 85 MHz (11.764 ns), for a drive
-generation that reads 170 Mb/s. It has the released function and register
+generation that reads 170 Mb/s. It has the block's function and register
 map revision 1 (ID 0xC11D at NUM_TAPS = 13), the compact derivative's
 outline and pins on the late kit update, and the spare groups of section
 10.2. A chip can take it in place of the compact derivative or the spare
@@ -998,7 +1012,7 @@ sys side                            +4.763 ns   7        2.6%     unchanged cloc
 
 The datapath classes are logic, not wire: 17 to 24 cells deep with 1.3% or
 less of their delay in wire. They are closed in this order. First the
-released RTL is synthesized and placed at 11.764 ns, so that the mapper and
+block's RTL is synthesized and placed at 11.764 ns, so that the mapper and
 the placer's repair size these paths for the new period. Then the
 branch-metric, ACS and best-state cluster is placed beside the
 reference-level registers inside the strip, and the reference-level fanout
@@ -1023,15 +1037,16 @@ that window, and the flow's tree check then applies as in section 9.5.
 11.4 RTL changes
 ----------------
 
-The fast grade's RTL is the released RTL. A change is made only for a path
-that a placed or routed report shows, and then as a separate file or a patch
-applied to a copy, named in the fast grade's design file, so that the
-released RTL files and builds do not change. Before a changed RTL is laid
-out it is proved equal to the released RTL, with registers matched, or by a
-sequential proof where a register moves. A change whose proof is undecided
-is not taken. No stage is added on the adaptation path and the ACS
-recursion stays one cycle, because both are fixed by the architecture, and
-the latency test must still give 15 cycles at 13 taps.
+The fast grade's RTL is the block's RTL of section 2, as for the other
+builds. A change is made only for a path that a placed or routed report
+shows, and then as a separate file or a patch applied to a copy, named in
+the fast grade's design file, so that the files in ``rtl/`` and the other
+builds do not change. Before a changed RTL is laid out it is proved equal to
+the block's RTL, with registers matched, or by a sequential proof where a
+register moves. A change whose proof is undecided is not taken. No stage is
+added on the adaptation path and the ACS recursion stays one cycle, because
+both are fixed by the architecture, and the latency test must still give 15
+cycles at 13 taps.
 
 11.5 Clock trees and hold
 -------------------------
@@ -1057,7 +1072,7 @@ share, are reported by the fast grade's sign-off on the workload at 85 MHz.
 --------------------
 
 The FIFO keeps its 16 words, because a deeper FIFO would change when a word
-is dropped and the fast RTL would no longer equal the released RTL. A word
+is dropped and the fast RTL would no longer equal the block's RTL. A word
 now completes every 8 x 11.764 = 94.1 ns, so the FIFO and the output
 register, 17 places, cover a shorter stall than at 75 MHz. With det_ready
 low from sys_clk edge P1 to P80 after a word is taken at P0, the 18th word

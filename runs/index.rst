@@ -222,3 +222,12 @@ measured in that run.
      - 0 / 0 / 1 / 3 / 3 (the base's) / 31
      - 0
      - 331,698 / 331,490 / 341,215 / 349,916 / 349,916 / 364,998
+   * - `R23 <r23-lms-centring.rst>`_ (LMS tap centring)
+     - 7 to 13
+     - model lock study, self-test and unit benches
+     -
+     -
+     -
+     -
+     -
+     -
