@@ -36,28 +36,17 @@ rcx  = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 # Frozen layout
 # ------------------------------------------------------------------------------
 # The start is the copy of the frozen final layout that the ECO round read.
-# Only the clock buffers swapped from clkbuf_16 to clkbuf_8 may differ in the
-# clock tree. The a2111oi and o2111ai cells keep their names and places as the
-# output stage of their two-cell replacement, so the placement of every start
-# cell is kept. met5 and via4 carry only the supply grid. The logic is not
-# compared here, because the new net between the two stages of each split
-# gate makes 53 registers' input cones differ in structure. The equivalence
-# check proves their function instead.
+# The frozen tree holds no clkbuf_16, so the clock tree is kept whole. The
+# a2111oi and o2111ai cells keep their names and places as the output stage of
+# their two-cell replacement, so the placement of every start cell is kept.
+# met5 and via4 carry only the supply grid. The logic is not compared here,
+# because the new net between the two stages of each split gate makes the
+# input cones of the registers behind them differ in structure. The
+# equivalence check proves their function instead.
 [frozen]
 start  = "build/eco/start/6_final.def"
 keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = [
-    "clkbuf_4_0_0_sys_clk", "clkbuf_leaf_19_sys_clk", "clkbuf_leaf_25_sys_clk",
-    "clkbuf_6_1_0_ch_clk", "clkbuf_6_10_0_ch_clk", "clkbuf_6_14_0_ch_clk",
-    "clkbuf_7_11__f_ch_clk", "clkbuf_7_14__f_ch_clk", "clkbuf_8_8__f_ch_clk", "clkbuf_8_27__f_ch_clk",
-    "clkbuf_leaf_20_ch_clk", "clkbuf_leaf_28_ch_clk", "clkbuf_leaf_40_ch_clk", "clkbuf_leaf_52_ch_clk",
-    "clkbuf_leaf_99_ch_clk", "clkbuf_leaf_136_ch_clk", "clkbuf_leaf_150_ch_clk", "clkbuf_leaf_176_ch_clk",
-    "clkbuf_leaf_218_ch_clk", "clkbuf_leaf_228_ch_clk", "clkbuf_leaf_242_ch_clk", "clkbuf_leaf_244_ch_clk",
-    "clkbuf_leaf_253_ch_clk", "clkbuf_leaf_266_ch_clk", "clkbuf_leaf_268_ch_clk",
-    "input520",
-]
-reason = "the kit update bans clkbuf_16, so these clock buffers of the frozen tree become clkbuf_8 in place, and input520 moves one site to make room for the clkdlybuf4s25_1 that replaces its banned dlygate4sd2_1"
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
