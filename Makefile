@@ -455,6 +455,12 @@ powerup-netlist:
 powerup-faults:
 	sh scripts/powerup_faults.sh
 
+# The detector unit bench against the traceback fault that the top bench
+# does not see (mutant 11 of the sign-off's draw)
+.PHONY: unit-faults
+unit-faults:
+	sh scripts/unit_faults.sh
+
 # Unit benches of the control logic and the detector, with the directed cases
 # of the resets, handshakes and branch metrics
 unit:
@@ -483,7 +489,7 @@ ci:
 	$(MAKE) --no-print-directory rev2-ci > $(BUILD)/ci_rev2.log 2>&1 & rev2=$$!; \
 	$(MAKE) --no-print-directory fast-bench-ci > $(BUILD)/ci_fast_bench.log 2>&1 & fast=$$!; \
 	status=0; \
-	for target in place check-constraints check-floorplan early equiv latency unit model-check compact-check-floorplan \
+	for target in place check-constraints check-floorplan early equiv latency unit unit-faults model-check compact-check-floorplan \
 	              spare-check-floorplan spare-check-spares fast-rtl fast-check-floorplan fast-check-spares \
 	              fast-check-constraints; do \
 	    $(MAKE) --no-print-directory $$target || { echo "make ci: $$target failed"; status=1; break; }; \
