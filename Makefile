@@ -9,6 +9,7 @@ SHELL        := /bin/bash
 RDC_ROOT     := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
+export PDK_ROOT
 PYTHON_EXE   ?= /opt/eda/bin/python3
 NUM_TAPS     ?= 13
 FLOW_THREADS ?= 6
