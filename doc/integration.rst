@@ -32,8 +32,8 @@ update in a smaller outline, 1288.92 um wide and 1675.52 um high, with the
 same function, ports, clocks and budgets. Section 11 gives its outline, pins,
 grid, clock latency, ECC slack, power and views, from its sign-off run R13,
 whose layout R19 rebuilt byte for byte and signed off. The fourth and fifth
-builds share that outline (section 12): the spare base, the block's RTL with
-spare cells (R17), and revision 2 of the register map, made on the spare
+builds share that outline (section 12): the spare base, Release 1.3's RTL
+with spare cells (R17), and revision 2 of the register map, made on the spare
 base's layout in metal alone (R18). The sixth build, the fast speed grade,
 has the same outline, pins and function at ch_clk 85 MHz (section 13, R21).
 The following table gives the build that a chip takes from Release 1.3.
@@ -57,8 +57,13 @@ one sample and lose lock at the 22 dB working level, and a ch reset can
 change the FIFO's write input between ch_clk edges and deliver a stale or
 mixed word. The block's RTL (NUM_TAPS = 13) holds the mends of both. Taps at
 equal distance from the main tap share one LMS step, and the FIFO's write
-valid is a register under the FIFO write side's own reset. Chips should take
-the builds of the mended RTL once the next release delivers them.
+valid is a register under the FIFO write side's own reset. The six builds of
+the mended RTL keep the outlines, pins and supply grids of sections 2, 3, 11
+and 13, and were laid out again and signed off in run R24. Their latency, port
+timing, power and view figures are given in that run's record. The figures in
+the sections below are those of Release 1.3's builds, and the next release
+will carry the builds of the mended RTL with their own. Chips should take the
+builds of the mended RTL once that release delivers them.
 
 2 Pins
 ======

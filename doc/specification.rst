@@ -610,7 +610,7 @@ The spare base is a level of its own and not a new layout of the compact
 derivative, because a chip that took Release 1.1 must still be able to
 rebuild the compact views under their names. The frozen design, its ECO and
 the compact derivative keep their names, configurations, build folders and
-layouts. The five builds are listed in the following table.
+floorplans. The five builds are listed in the following table.
 
 ==========================  ===========  ========  ===============================
 Level                       Kit          RTL       Base layers
