@@ -231,3 +231,12 @@ measured in that run.
      -
      -
      -
+   * - `R24 <r24-mended-rtl.rst>`_ (mended RTL, all six)
+     - 13
+     - sign-off pass (record run)
+     - +0.852 / +0.639 / +0.920 / +0.999 / +0.999 / +0.876
+     - 0
+     - +0.138 / +0.150 / +0.113 / +0.102 / +0.102 / +0.111
+     - 5 / 5 (the frozen's) / 7 / 14 / 14 (the base's) / 118
+     - 0
+     - 334,272 / 334,341 / 344,565 / 358,553 / 358,553 / 363,123
