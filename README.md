@@ -10,52 +10,52 @@ words on a valid/ready stream in the 50 MHz sys_clk domain, where a command
 stream configures the block. The ECC buffer controller's 145-signal write bus
 passes north to south through two sys_clk stages. The block is one flat level,
 `clarence_rdc`, in sky130hd with six sky130_sram_1kbyte_1rw1r_32x256_8 macros.
-It has six builds, which together form Release 1.3: the frozen design on
-the kit as released, its ECO on the late kit update, the compact derivative,
-laid out natively on the late kit update in an outline 37% smaller, and in
-that outline a spare base, the released RTL with spare cells, revision 2
-of the register map, made on the spare base in metal alone, and the fast
-speed grade, the released RTL with spare groups at ch_clk 85 MHz (170 Mb/s).
+It has six builds: the frozen design on the kit as released, its ECO on the
+late kit update, the compact derivative, laid out natively on the late kit
+update in an outline 37% smaller, and in that outline a spare base, the
+block's RTL with spare cells, revision 2 of the register map, made on the
+spare base in metal alone, and the fast speed grade, the block's RTL with
+spare groups at ch_clk 85 MHz (170 Mb/s).
 
-**Release 1.3.** The release run R22 was made from a clean clone of commit
-556efc0 with an empty build folder. All six builds ended SIGNOFF PASS with
-the release bars (`--release`), and their hand-off views agree with the
-sign-off at every corner. What is signed off and what is open is listed
-below. Chip integration starts from the integration notes,
+**State.** Release 1.3 (commit 556efc0, release run R22) holds the six
+builds of the RTL as it stood then. Two design defects were found in that
+RTL and are mended (design review section 8): the LMS equalizer could slide
+by one tap and lose lock for good at the 22 dB working level, and a ch reset
+could put a stale or mixed word on det_data. Taps at equal distance from the
+main tap now share one LMS step, and the FIFO's write input is a register
+under the FIFO write side's own reset. All six builds were laid out again
+from the mended RTL in their outlines and pins, and each ended SIGNOFF PASS
+with its own checks in the record run R24. No release run of the mended RTL
+has been made, so Release 1.3 is still the last release, and its builds
+carry both defects. Chip integration starts from the integration notes,
 `doc/integration.rst`, which name the build that each chip takes.
 
-![Routed layout](runs/r11-layout.png)
+![Routed layout](runs/r24-layout.png)
 
-The picture shows the routed frozen layout of the release run R11, which R16,
-R19 and R22 repeated exactly, with the colours of its layers: met1 red, met2 green, met3
-yellow-green, met4 pink and the met5 supply straps blue, with cell and macro
-outlines grey. The west part holds the datapath, the six SRAMs stand in two
-columns on the east side, and the ECC bus runs north to south in the channel
-between the columns. Earlier pictures showed a bright vertical line through
-the west macro column. It was no layout shape but the viewer's markers of the
-152 met5 supply pins, which all have their midpoint there, and the supply pins
-are now left out of the drawing.
+The picture shows the routed frozen layout of the mended RTL in run R24, with
+the colours of its layers: met1 red, met2 green, met3 yellow-green, met4 pink
+and the met5 supply straps blue, with cell and macro outlines grey. The west
+part holds the datapath, the six SRAMs stand in two columns on the east side,
+and the ECC bus runs north to south in the channel between the columns.
 
-![Compact derivative](runs/r13-compact-layout.png)
+![Compact derivative](runs/r24-compact-layout.png)
 
-The second picture shows the routed compact derivative of R13, which R16,
-R19 and R22 repeated exactly, in the same colours: the six SRAMs fill the north-east of
-the core, the datapath takes the 167 um strip west of them and the rest of the
-logic the band below, and the ECC bus runs down the channel between the
-columns from its first stage under the top banks to its second in the bottom
-rows.
+The second picture shows the routed compact derivative of R24, in the same
+colours: the six SRAMs fill the north-east of the core, the datapath takes
+the 167 um strip west of them and the rest of the logic the band below, and
+the ECC bus runs down the channel between the columns from its first stage
+under the top banks to its second in the bottom rows.
 
-![Spare base](runs/r17-spare-layout.png)
+![Spare base](runs/r24-spare-layout.png)
 
-The third picture shows the routed spare base of R17, which R19 and R22 signed off
-with the same figures, and whose cells revision 2 keeps: the white rings mark
-the 83 spare groups, on a 140 um grid over the rows of the core, including
-those of the macro channels. R18's record shows the nets that revision 2
-changed.
+The third picture shows the routed spare base of R24, whose cells revision 2
+keeps: the white rings mark the 83 spare groups, on a 140 um grid over the
+rows of the core, including those of the macro channels. R18's record shows
+the nets that revision 2 changed on Release 1.3's spare base.
 
-![Fast speed grade](runs/r21-fast-layout.png)
+![Fast speed grade](runs/r24-fast-layout.png)
 
-The fourth picture shows the routed fast grade of R21, in the same colours
+The fourth picture shows the routed fast grade of R24, in the same colours
 and floorplan, with its 102 spare groups marked by white rings. The macro
 field, channels, pins and datapath strip stand where the compact derivative
 has them; its netlist, synthesized at the new period, its placement, clock
@@ -164,52 +164,52 @@ documents, none of which the sign-off or the views read.
 
 ## Signed off
 
-All six builds ended SIGNOFF PASS with the release bars in R22, in modes
-func and shift at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95:
+All six builds of the mended RTL ended SIGNOFF PASS in the record run R24
+(`runs/r24-mended-rtl.rst`), in modes func and shift at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, with `--record`, so that the record check
+wrote their figures to `runs/signoff.csv` rather than comparing them:
 
-- the frozen design: `SIGNOFF PASS clarence_rdc: 30 passed; not
-  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met; its
+- the frozen design: `SIGNOFF PASS clarence_rdc: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`, with the die-area goal met; its
   own checks (four-state reset, scan shift, utilization, hold-cell share,
   port-register skew, view check) passed;
-- the ECO: `SIGNOFF PASS clarence_rdc_eco: 31 passed; not applicable:
-  rebuilt, levels, faults`; its own checks (ECO conditions, hold-cell
+- the ECO: `SIGNOFF PASS clarence_rdc_eco: 30 passed; not applicable:
+  rebuilt, levels, faults, record`; its own checks (ECO conditions, hold-cell
   share, equivalence with the RTL, four-state reset, scan shift, view check)
   passed;
-- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 30 passed; not
-  applicable: frozen, rebuilt, levels, faults`, with the die-area goal met
-  (2,159,611 um2, at most 2,200,000); its own checks (four-state reset, scan
-  shift, utilization, hold-cell share, port-register skew, equivalence of
-  the final netlist with the RTL, view check) passed;
-- the spare base: `SIGNOFF PASS clarence_rdc_compact_spare: 30 passed;
-  not applicable: frozen, rebuilt, levels, faults`, with the die-area goal met; its own
-  checks (those of the derivative and the spare check) passed;
-- revision 2: `SIGNOFF PASS clarence_rdc_compact_rev2: 31 passed; not
-  applicable: rebuilt, levels, faults`, with the frozen check's figures 0 cells
-  added, removed, resized or moved and 69 nets rerouted; its own checks
-  (hold-cell share before and after the change, equivalence of the final
-  netlist with the revision-2 RTL, four-state reset, scan shift,
-  port-register skew, the spare check with the spares it took, the supply
-  grid against the base, view check, and the top bench of revision 2 from
-  the power-up starts of CI) passed;
-- the fast grade: `SIGNOFF PASS clarence_rdc_fast: 30 passed; not
-  applicable: frozen, rebuilt, levels, faults`, with both goals met (170.01 Mb/s, at
-  least 170; the compact die); its own checks (those of the spare base, the
-  top bench at 11.764 ns from the power-up starts of CI, and the latency
-  test) passed.
+- the compact derivative: `SIGNOFF PASS clarence_rdc_compact: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`, with the die-area goal
+  met (2,159,611 um2, at most 2,200,000); its own checks (those of the frozen
+  design and the equivalence of the final netlist with the RTL) passed;
+- the spare base: `SIGNOFF PASS clarence_rdc_compact_spare: 29 passed; not
+  applicable: frozen, rebuilt, levels, faults, record`; its own checks (those
+  of the derivative and the spare check) passed;
+- revision 2: `SIGNOFF PASS clarence_rdc_compact_rev2: 30 passed; not
+  applicable: rebuilt, levels, faults, record`, with the frozen check's
+  figures 0 cells added, removed, resized or moved and 91 nets rerouted; its
+  own checks (hold-cell share before and after the change, equivalence of the
+  final netlist with the revision-2 RTL, four-state reset, scan shift,
+  port-register skew, the spare check with the 27 spares it took, the supply
+  grid against the base, view check, and the top bench of revision 2 from the
+  power-up starts of CI) passed;
+- the fast grade: `SIGNOFF PASS clarence_rdc_fast: 29 passed; not applicable:
+  frozen, rebuilt, levels, faults, record`, with both goals met (170.01 Mb/s,
+  at least 170; the compact die); its own checks (those of the spare base, the
+  top bench at 11.764 ns from the power-up starts of CI, and the latency test)
+  passed.
 
-The release clone stood beside the project folder, so the lock check of
-each sign-off compared the locked limits. No item is on a pending list. The
-record check compared each build's main figures with `runs/signoff.csv` and
-passed. The file's rows of the five released builds are those of R11, R13,
-R17 and R18, and the fast grade's were written by its record run R21, since
-the sign-off refuses `--record` together with `--release`. The top bench
-passes from 50 random power-up starts on the RTL (600 runs) and from the
-starts that had failed on each netlist (R15); `make ci` runs it from those
-starts, on the RTL of both revisions and at 11.764 ns.
+The runs were made in the project folder, which stands beside the locked
+limits, so every lock check passed. No item is on a pending list. The top
+bench, the unit benches and the model's self-test pass on the mended RTL. A
+release run with the release bars (`--release`, which the sign-off refuses
+together with `--record`) from a clean clone has not been made.
+
+Release 1.3's builds ended SIGNOFF PASS with the release bars in R22 (section
+Release 1.3 above).
 
 ## Compact derivative
 
-The derivative (specification section 9) keeps the released RTL, clocks,
+The derivative (specification section 9) keeps the block's RTL, clocks,
 modes, port budgets, layers and limits, and is laid out on the late kit
 update with its own flow configuration (`flow/compact.mk`), build folder
 (`build/compact`) and sign-off configuration
@@ -232,7 +232,7 @@ layers and locked limits. The released builds keep their names,
 configurations, build folders and layouts.
 
 - `clarence_rdc_compact_spare` (`signoff/clarence_rdc_compact_spare.toml`,
-  `flow/spare.mk`, `build/spare`, targets `spare-*`) is the released RTL
+  `flow/spare.mk`, `build/spare`, targets `spare-*`) is the block's RTL
   with 83 groups of 16 combinational spares and a tie cell, placed and fixed
   after the tap cells (`flow/spares.tcl`). The spares are 4.16% of the logic
   cells, every logic cell lies within 99.6 um of a group and every group
@@ -274,8 +274,8 @@ at `+period_ns=11.764`), constraints (`constraints/clarence_rdc_fast_*.sdc`,
 whose crossing and reset bounds follow the 11.764 ns period; the released
 builds keep 13.333 ns), flow configuration (`flow/fast.mk`), build folder
 (`build/fast`), sign-off configuration (`signoff/clarence_rdc_fast.toml`)
-and targets `fast-*`. The released RTL met the period without change (`make
-fast-rtl` fails if the design file names other RTL files than the released
+and targets `fast-*`. The block's RTL met the period without change (`make
+fast-rtl` fails if the design file names other RTL files than the frozen
 design's). R20 gives the path-class baseline at placement and the attempts
 that closed it: SRAM clock pins balanced after the tree, and the ch_clk scan
 ports' budget in functional mode. R21 gives the layout fixes that the whole
@@ -294,54 +294,63 @@ stall-fast-bad` claims 80 cycles safe and passes only when the run fails.
 
 ## Open items
 
-- The fast grade's first global routing leaves 31 gcell edges one track
-  over the reserve (1 on the compact derivative, 3 on the spare base), with
-  its tightest area at the west edge near (83, 676) um; 7 remain after the
-  repair steps, and detailed routing ends without a violation (R21).
+- No release run of the mended RTL has been made. R24 signed off all six
+  builds with `--record`, which the sign-off does not allow together with
+  `--release`, on the working tree of the project folder. Release 1.3
+  remains the last release, and its builds carry both defects of design
+  review section 8.
+- The integration notes give the latency, port timing, power and view
+  figures of Release 1.3's builds. Those of the mended RTL's builds are in
+  the R24 record and are carried into the notes with the next release.
+- Two paths from a sys reset alone into the ch domain are not mended (design
+  review section 8): a sys reset within the setup window of the ch_clk edge
+  that takes a held-set transfer or applies a coefficient or reference-level
+  write can leave that value mixed until it is written again. No test covers
+  them.
+- The lock of the LMS loop is measured in the reference model over 32 seeds
+  of 150,000 pairs (R23), not over longer runs, and the top bench runs far
+  shorter cases. The shared LMS step can only learn responses symmetric
+  about the main tap (datapath section 3.15).
+- Global routing leaves gcell edges one track over the reserve, all with
+  free tracks: on the fast grade 118 after the first route and 113 after the
+  repair steps (31 and 7 in R21), on the spare base 14 and 12, on the
+  compact derivative 7 and 7, and on the frozen design 5 (R24). Detailed
+  routing ends without a violation and the sign-off DRC is clean on every
+  build.
+- The compact derivative's hold slack at ff is +0.113 ns, and its ECC inputs
+  have +0.096 ns of hold at ff (R24); the fast grade's ADC inputs have
+  +0.085 ns at ff.
 - The fast grade's stall allowance (70 cycles low, 22% high) rests on the
   directed stall run, which runs the RTL only and does not exercise the 22%
-  rule (R20). A demodulator written to the released 80-cycle rule can lose
-  words on the fast grade.
+  rule (R20). A demodulator written to the 80-cycle rule of the 75 MHz builds
+  can lose words on the fast grade.
 - No metal revision of the fast grade is made, so register map revision 2
   is not offered at 85 MHz.
 - The overflow_status run never sets the upper bits of OVERFLOW alone, so
   the nor4 cells on bits 4 to 15 of the change are covered by the equivalence
   proofs and not by simulation (design review section 6, R4).
-- The spare base's global routing leaves three gcell edges one or two tracks
-  over the reserve, in the south band under the ECC channel; detailed routing
-  ends without a violation (R17, R19, R22). The compact derivative has one such
-  edge.
 - The top bench reads each case's key values with `atoi()`, which the
   project's simulator reads without a sign, so in that simulator every run
   that checks a negative final coefficient or level fails, while the sign-off's
   simulator passes it (design review section 5, finding B2, R15). The ECC
   driver and the command filler share one random generator in the same time
-  step, so the ECC stimulus depends on the simulator (B3). Both were left
-  with the power-up fix, which changed nothing else in the bench, and the
-  power-up runs use the sign-off's simulator.
-- The compact derivative's global routing leaves one gcell edge one track
-  over the reserve; detailed routing finishes without a violation and the
-  sign-off DRC is clean (R12, R13, R16, R19, R22).
-- The compact derivative's hold slack at ff is +0.090 ns, and +0.088 ns on
-  the ECC inputs, whose short wires no longer delay them (R13, R16, R19,
-  R22).
-- Mutants 8 and 21 survive (R11, R15, R16, R19 and R22 on the same RTL, R18,
-  R19 and R22 on the revision-2 RTL, and R21 and R22 at 11.764 ns). No input
-  sequence shows either at a port:
-  mutant 8 loads the STEP register half a cycle early, before anything reads
-  it, and mutant 21 removes a reset from a register that every reset in mode
-  func clears through its input (design review section 3, R10 record).
-- The ECO swapped clkbuf_16 to clkbuf_8 in the clock trees, which raised the
-  clock skew from 0.226 to 0.402 ns and the clock slew at the typical corner
-  to 139 ps against 150 ps (R09, R11). Both pass, but leave little room for
-  later changes to the trees.
+  step, so the ECC stimulus depends on the simulator (B3). The power-up runs
+  use the sign-off's simulator.
+- Mutants 8 and 22 of R24's draw on the frozen design survive the top bench,
+  as mutants 8 and 21 did on the RTL of Release 1.3. No input sequence shows
+  either at a port: mutant 8 loads the STEP register half a cycle early,
+  before anything reads it, and mutant 22 removes the reset of metric_valid,
+  which every reset in mode func clears through its input (design review
+  section 3, R10 record). Mutant 11 (the traceback's state 1 held in the
+  trace) survives the top bench and fails the detector unit benches of `make
+  unit` (R24 record).
 - SRAM timing and power rest on the macros' typical-only view, with a 10%
   derate on timing, so those figures are estimates.
 - Metal density was not checked and no metal fill was added. Both are left to
   the chip (integration notes, section 3).
 - The timing models lump each input's wire at its pin, so on the longest
-  north inputs their hold slack is optimistic by up to 0.15 ns at ss (0.17 ns
-  for the ECO). Mode shift has no timing model.
+  north inputs their hold slack is optimistic by up to 0.15 ns at ss (R11).
+  Mode shift has no timing model.
 - The top-level bench does not exercise scan mode (the scan shift check
   covers the chains), and it cannot see the cycle in which a WRITE answered
   with status 0 takes effect (the unit benches check it).
@@ -349,44 +358,43 @@ stall-fast-bad` claims 80 cycles safe and passes only when the run fails.
 
 ## Targets and results
 
-The following table compares the targets with the measured results of
-Release 1.3's release run R22 on commit 556efc0 (records in `runs/`). The
-frozen design's and the ECO's figures equal R11's, the derivative's R13's,
-the spare base's R17's, revision 2's R18's and the fast grade's R21's, since
-the layouts are the same byte for byte and the sign-off figures equal. Rows
-that rest on the project's own runs name them.
+The following table compares the targets with the measured results of the
+record run R24 (`runs/r24-mended-rtl.rst`), which laid out and signed off
+the six builds of the mended RTL from the build inputs of commit a78c843,
+with the ECO's sign-off configuration of commit 88c1c96. Rows that rest on
+the project's own runs name them.
 
-| Item | Target | Frozen / ECO (R22) | Compact (R22) | Spare (R22) | Rev 2 (R22) | Fast (R22, R21) |
+| Item | Target | Frozen / ECO (R24) | Compact (R24) | Spare (R24) | Rev 2 (R24) | Fast (R24) |
 |---|---|---|---|---|---|---|
-| ch_clk | 75 MHz (fast grade 85 MHz), 0.4 ns setup uncertainty | worst setup slack +0.906 / +0.760 ns at ss_100C_1v60 (func, both clocks) | +0.973 ns | +0.892 ns | +0.892 ns | 85 MHz (11.764 ns): +0.836 ns |
+| ch_clk | 75 MHz (fast grade 85 MHz), 0.4 ns setup uncertainty | worst setup slack +0.852 / +0.639 ns at ss_100C_1v60 (func, both clocks) | +0.920 ns | +0.999 ns | +0.999 ns | 85 MHz (11.764 ns): +0.876 ns |
 | sys_clk | 50 MHz, 0.6 ns setup uncertainty | included in the worst slack above | included above | included above | included above | included above |
-| Scan shift | 25 MHz | setup slack +8.853 / +8.845 ns at ss (shift) | +8.250 ns | +8.604 ns | +8.584 ns | +7.025 ns |
-| Hold | 50 ps uncertainty, every corner | +0.136 / +0.127 ns worst, at ff_n40C_1v95 | +0.090 ns | +0.097 ns | +0.101 ns | +0.101 ns |
+| Scan shift | 25 MHz | setup slack +8.778 / +8.615 ns at ss (shift) | +8.327 ns | +8.645 ns | +8.642 ns | +6.963 ns |
+| Hold | 50 ps uncertainty, every corner | +0.138 / +0.150 ns worst, at ff_n40C_1v95 | +0.113 ns | +0.102 ns | +0.102 ns | +0.111 ns |
 | Throughput | 150 Mb/s (fast grade 170 Mb/s) | 150.004 Mb/s (workload run) | 150.004 Mb/s | 150.004 Mb/s | 150.004 Mb/s | 170.01 Mb/s (target 170) |
-| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,513 cells (synthesis; R01, R02), 31,291 placed | 28,257, 31,900 placed | 28,257, 33,322 placed with 1,411 spare and tie cells | the spare base's cells; 28,866 in the resynthesized reference | 29,278, 34,903 placed with 1,734 spare and tie cells |
-| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact and fast: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.48% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.22% planned, 71.54% routed | the compact outline, 70.80% planned, 71.96% routed | the spare base's | the compact outline, 71.21% planned, 72.68% routed |
+| Size | about 28,500 cells at NUM_TAPS = 13, at most 57,000 (corrected from the planned 40,000, specification 8.1) | 28,878 cells synthesized, 31,747 placed | 29,009, 33,022 placed | 29,009, 34,264 placed with 1,411 spare and tie cells | the spare base's cells; 29,297 in the resynthesized reference | 29,267, 34,705 placed with 1,734 spare and tie cells |
+| Outline | frozen: height 1.3 x width, 45%, at most 3,402,531 um2; compact and fast: 1.3 x width, 70% or more, at most 2,200,000 um2 | 1618.28 x 2102.56 um (1.2993), 3,402,531 um2, 45.06% planned, 45.55% routed | 1288.92 x 1675.52 um (1.2999), 2,159,611 um2, 70.46% planned, 71.70% routed | the compact outline, 71.04% planned, 72.37% routed | the spare base's | the compact outline, 71.26% planned, 72.59% routed |
 | Layers | signals met1 to met4 | met1 to met4 only | met1 to met4 only | met1 to met4 only | met1 to met4 only; the change draws on mcon and met1 to met4 with their vias | met1 to met4 only |
 | Static IR drop | 3% per rail, shared with the chip grid | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.044% (0.797 mV) | 0.046% (0.832 mV) |
-| Hold buffers | under 8% (4% frozen) | 0.09% of cell area, before and after the ECO | 0.28%, no banned cell | 0.31%, no banned cell | 0.31% before and after the change | 0.22%, no banned cell |
-| Clock trees | clock slew 150 ps at tt, no skew target | skew 0.226 / 0.402 ns, slew at tt 100 / 139 ps | skew 0.314 ns, slew 104 ps | skew 0.278 ns, slew 115 ps | skew 0.278 ns, slew 115 ps | skew 0.314 ns, slew 112 ps |
-| Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.16% (1,328), 141.5 um, every logic cell within 99.6 um of a group | 29 of them used by the change | 4.92% (1,632), 141.5 um, every logic cell within 96.0 um of a group |
+| Hold buffers | under 8% (4% frozen) | 0.11% of cell area, before and after the ECO | 0.27%, no banned cell | 0.24%, no banned cell | 0.24% before and after the change | 0.24%, no banned cell |
+| Clock trees | clock slew 150 ps at tt, no skew target | skew 0.248 / 0.250 ns, slew at tt 106 / 112 ps | skew 0.249 ns, slew 110 ps | skew 0.388 ns, slew 107 ps | skew 0.388 ns, slew 107 ps | skew 0.369 ns, slew 106 ps |
+| Spare cells | at least 1% of the logic cells, groups at most 150 um apart, combinational, tied, no scan | none | none | 4.14% (1,328), 141.5 um, every logic cell within 99.4 um of a group | 27 of them used by the change | 4.95% (1,632), 141.5 um, every logic cell within 95.3 um of a group |
 | Adaptation latency | at most 15 cycles | 15 cycles at 13 taps (14 at 7 and 9), latency test | the same RTL | the same RTL | datapath unchanged | 15 cycles at 13 taps, latency test |
-| ACS recursion | one cycle | one cycle, +1.54 ns placed (R06), inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack | one cycle, +1.142 ns routed |
+| ACS recursion | one cycle | one cycle, inside the worst slack routed | inside the worst slack | inside the worst slack | inside the worst slack | one cycle, inside the worst slack |
 | DRC, LVS, antennas | clean | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass | 0 markers, pass, pass |
 | Coverage | 90% lines and branches | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% | 98.0%, 96.3% (revision-2 RTL and bench) | 98.0%, 96.3% at 11.764 ns |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30), 100% (20 of 20) | the same | the same | 93.3%, 100% on the revision-2 RTL | 93.3%, 100% at 11.764 ns |
+| Mutants | 85% all, 70% control | 90.0% (27 of 30), 100% (20 of 20) | the same | the same | 90.0%, 100% on the revision-2 RTL | 90.0%, 100% at 11.764 ns |
 | Gate-level bench | every run, three random starts and all ones | pass | pass | pass | pass, revision-2 bench | pass at 11.764 ns |
-| Power-up starts | (own check) every run from 50 random starts on the RTL | 600 of 600 pass (R15) | the same RTL | the same RTL | 72 of 72 from the six CI starts (R18, R19, R22) | 72 of 72 from the six CI starts at 11.764 ns (R21, R22) |
-| Late kit update | no banned instance | 41 in the frozen layout, 0 after the ECO | 0, none synthesized | 0, none synthesized | 0 | 0, none synthesized |
-| ECO changes | at most 3% beyond the banned; revision 2: no cell added, removed, resized or moved | 0 beyond the banned; with the swaps 15 added, 41 resized, 1 moved (0.20%) | not an ECO | not an ECO | 0 added, removed, resized or moved; 69 nets rerouted | not an ECO |
-| Hand-off views | agree with sign-off at every corner | worst port difference 0.152 / 0.171 ns at ss, each within its tolerance | 0.066 ns at ss | 0.055 ns at ss | 0.055 ns at ss | 0.028 ns at ss |
+| Power-up starts | (own check) every run from 50 random starts on the RTL | 72 of 72 from the six CI starts (CI rehearsal of 13c9582); the 50 starts of R15 ran on Release 1.3's RTL | the same RTL | the same RTL | 72 of 72 from the six CI starts (R24) | 72 of 72 from the six CI starts at 11.764 ns (R24) |
+| Late kit update | no banned instance | 14 in the frozen layout, 0 after the ECO | 0, none synthesized | 0, none synthesized | 0 | 0, none synthesized |
+| ECO changes | at most 3% beyond the banned; revision 2: no cell added, removed, resized or moved | 0 beyond the banned; with the splits 14 added, 14 resized, 0 moved (0.10%) | not an ECO | not an ECO | 0 added, removed, resized or moved; 91 nets rerouted | not an ECO |
+| Hand-off views | agree with sign-off at every corner | worst port difference 0.153 / 0.172 ns at ss, each within its tolerance | 0.050 ns at ss | 0.059 ns at ss | 0.059 ns at ss | 0.039 ns at ss |
 
 RTL freeze: the RTL was frozen at commit 21d3cd7 and again, after the two
-fixes of design review section 2, at commit ca20d60. The closure tests of
-design review section 3 found no fault, so the RTL has not changed since. The
-size target was corrected at the first synthesis (specification, section
-8.1); the locked limits set the cell ceiling at 57,000 and hold the frozen
-die area as a goal.
+fixes of design review section 2, at commit ca20d60. After Release 1.3 it
+changed by the two mends of design review section 8 (commits c5a4d67,
+4d93d15 and a78c843), which every build takes. The size target was corrected
+at the first synthesis (specification, section 8.1); the locked limits set
+the cell ceiling at 57,000 and hold the frozen die area as a goal.
 
 ## Building and testing
 
@@ -399,14 +407,17 @@ beside the flow through placement with the project's constraint and floorplan
 checks, the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the adaptation-latency unit test, the control,
 detector and equalizer unit benches (`make unit`), which hold the directed
-cases of the design reviews, the check of the generated cases against the
-reference model (`make model-check`), the compact derivative through
+cases of the design reviews and the ch resets at the FIFO write input, the
+detector unit bench against the traceback fault that the top bench does not
+see (`make unit-faults`), the model's self-test with the LMS lock runs at
+22 dB and the check of the generated cases against the reference model
+(`make model-check`), the compact derivative through
 placement with its floorplan checks (macro field, channels, pins, supplies,
 scan), the spare base through placement with its floorplan and spare
 checks, the fast grade through placement with its floorplan, spare and
 constraint checks (the crossing bound read back at 11.764 ns), the check
-that the fast grade's design file names the released RTL (`make fast-rtl`,
-which stands in for its proof against the released RTL while no unit
+that the fast grade's design file names the frozen design's RTL (`make
+fast-rtl`, which stands in for its proof against that RTL while no unit
 differs), the top bench on the RTL from the random power-up starts that
 failed before the bench waited for the power-on reset (`make powerup-ci`, at
 13.333 ns) and the same starts at 11.764 ns on the fast grade's design file
@@ -416,9 +427,8 @@ the runs of its bench that read ID and STATUS and each bench on the other
 revision's RTL (`make rev2-ci`). The bench runs go side by side with the
 flow. CI leaves out routing, the whole sign-off, the views and the project's
 layout checks of all six levels, which `make signoff` runs. A rehearsal of
-CI from a clean clone of commit b1ddf97, with an empty home folder and
-environment, ended with exit status 0 in 16 min 37 s (one of commit
-13b1a16, with the fast grade's record run R21 beside it, in 21 min 3 s).
+CI from a clean clone of commit 13c9582, with an empty home folder and only
+PATH in the environment, ended with exit status 0 in 19 min 1 s.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the whole
 sign-off and then the project's own checks (four-state reset, scan shift,
