@@ -69,7 +69,7 @@ Lines from the reports and the own checks:
    frozen   FIGURE utilization_pct 45.06   FIGURE hold_share_pct 0.11   view port difference 0.153 / 0.084 / 0.048 ns
    ECO      FIGURE eco_changed_beyond_banned 0   cells added 14, resized 14, moved 0 (0.097%)   view 0.172 / 0.092 / 0.053 ns
    compact  FIGURE utilization_pct 70.46   FIGURE hold_share_pct 0.27   view 0.050 / 0.036 / 0.026 ns
-   compact  equivalence of the final netlist: Verdict: EQUIVALENT (exit 0)
+   compact  equivalence of the final netlist with the RTL: proved, exit status 0
    spare    PASS  spare_reach  0 of 32853 logic cells beyond 100.0 um of a group centre, farthest 99.4 um
    rev2     FIGURE rev2_spares_used 27   FIGURE rev2_nets_rerouted 67   FIGURE rev2_cells_changed 0
    rev2     special_nets: PASS, the supply grid is the base's on every layer
@@ -201,7 +201,7 @@ The compact derivative's ECC inputs keep the thinnest hold margin of the
 
 The following table gives the gcell edges over the reserve after the first
 global route and after the repair steps, from each build's global-route log
-(GRT-9038 at the end of the first route, GRT-9010 after the last incremental
+(the count at the end of the first route and after the last incremental
 route). Every such edge still has free tracks, detailed routing ended without
 a violation, and the sign-off's routing and DRC checks passed on every build.
 
